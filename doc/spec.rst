@@ -1,0 +1,296 @@
+.. ============================================================================
+.. spec.rst : Kanab-MTE cluster specification
+.. ============================================================================
+
+===============================
+Kanab-MTE cluster specification
+===============================
+
+1 Design
+========
+
+Kanab-MTE is an INT8 matrix engine cluster for a data-center inference
+accelerator, which carries 256 of them. It is built in ASAP7 for one clock of
+943 ps (1.06 GHz). Eight copies of one hardened tile (level ``kmte_tile``) sit
+in two rows of four around a horizontal spine that holds the shared top logic
+(level ``kmte_cluster``). The cluster holds 64 SRAM macros and is planned at
+about 214,000 placed cells.
+
+The top takes 256-bit packets from the network router that abuts its west
+edge. It decodes configuration packets into 64-bit descriptors, broadcasts
+each descriptor to all eight tiles, spreads load data to the tiles over 64-bit
+ports and returns their results on a 256-bit egress port. Every tile runs the
+same descriptor stream on its own data, so a layer is split across the tiles
+by output rows.
+
+The tile follows the FEATHER+ organisation and the MINISA descriptors of
+"MINISA: A Minimal Instruction Set Architecture for Next-Generation
+Reconfigurable Inference Accelerators" (sections III and IV), with AW = 4
+columns, AH = ``ROWS`` PE rows and D = 256 rows per buffer bank. The port,
+packet and descriptor formats and every ordering rule are given in
+doc/interface.rst. This document gives the structure, the budgets and the
+floorplan.
+
+2 Parameters
+============
+
+The size parameter is ``ROWS`` in ``kmte_pkg``, the number of PE rows per
+column and the VN size. The planned value is 4, and 3 to 5 are legal. The
+derived sizes are listed in the table below for ``ROWS`` = 4.
+
+=================== ======= ===========================================
+Name                Value   Meaning
+=================== ======= ===========================================
+ROWS                4       PE rows per column, elements per VN
+COLS                4       Columns, buffer byte lanes, output banks
+BUF_DEPTH           256     Rows of one streaming or stationary bank
+VN_SLOTS            256     VNs per streaming or stationary bank
+OB_SUMS             256     32-bit sums per output bank
+OVN_SLOTS_HALF      128     Output VNs per output half (four banks)
+IN_DEPTH            8       Ingress packet buffer entries
+=================== ======= ===========================================
+
+Full rate is ROWS x 4 MACs per cycle per tile (16 at ``ROWS`` = 4), 128 for
+the cluster. The sustained workload must keep at least 88 MACs per cycle busy
+across the cluster (section 8).
+
+3 Tile
+======
+
+3.1 Data path
+-------------
+
+The tile is a pipeline from the buffers through the array to the output
+banks. Its units are listed in the table below.
+
+===================== ====================================== =====================================================================
+Unit                  Module                                 Function
+===================== ====================================== =====================================================================
+Descriptor port       kmte_desc_port                         Registers the descriptor, starts its engine, drives desc_ready
+Sequencer             kmte_seq, kmte_addr_gen                Layouts, mapping fill, stream walk, output addresses, holds
+Load engine           kmte_load                              Writes load beats into a streaming or stationary bank
+Streaming buffer      kmte_sbuf                              Two 256x32 single-port banks, ping-ponged
+Stationary buffer     kmte_wbuf                              Two 256x32 single-port banks, ping-ponged
+Streaming crossbar    kmte_stream_xbar                       Any byte lane to any column head, with multicast
+Stationary crossbar   kmte_stat_xbar                         Any byte lane to any PE shadow set, with multicast
+Array                 kmte_nest, kmte_pe                     4 columns by ROWS rows of PEs, row-output multiplexer per column
+Reduction network     kmte_birrd, kmte_birrd_switch          Three registered stages of two 2x2 switches over four sums
+Output banks          kmte_obank                             Four 128x64 banks, each with its accumulate pipeline
+Drain engine          kmte_drain                             Runs Write descriptors, two sums per 64-bit drain beat
+Wrappers              kmte_sram_sp, kmte_sram_tp,            fakeram7_256x32, fakeregfile_128x64 and the clock gate cell
+                      kmte_clock_gate
+===================== ====================================== =====================================================================
+
+A streaming VN enters a column head and moves down one PE row per cycle, one
+byte per cycle. Each PE multiplies the byte by the stationary byte of the same
+element and accumulates. A PE is two stages deep: an 8x8 signed multiply into
+a 16-bit product register, then a 20-bit accumulator that restarts at each VN.
+A PE row finishes a ROWS-element dot product every ROWS cycles, and the rows
+finish in successive cycles, so one row leaves the array each cycle. Each
+element carries a valid tag, so a cycle without a streaming byte travels down
+the column as a bubble and rows never finish together.
+
+Each PE holds an active and a shadow set of ROWS bytes. The stationary
+crossbar fills the shadow set while the active set computes, and the swap
+travels down the column with the first element of the next stream. Filling all
+16 PEs with distinct VNs in four VN rows takes 16 buffer reads, so a stream of
+at least four VNs per column hides its reload.
+
+The row-output multiplexer of every column passes the finishing row,
+sign-extended to 32 bits, into the reduction network. Its three registered
+stages add the sums of columns that share one output and steer each result to
+the lane of its bank. The sequencer computes each bank's address and valid in
+a parallel pipeline of the same depth, so no bank address depends on the last
+switch stage. A row's sums reach their bank input register 5 cycles after
+leaving the array, or 6 for the second pass of a bank collision, within the
+6-cycle requirement.
+
+3.2 Output bank
+---------------
+
+Each bank holds 256 partial sums, two per 64-bit word, and writes one half of a
+word by mask. The bank input register drives the macro read address (cycle 0),
+the read word is registered (cycle 1), the adder writes the result register
+(cycle 2) and the result register drives the masked write (cycle 3). The macro
+returns the old word when a read and a write meet on one address, so an
+accumulate misses the three accumulates before it. The bank keeps the
+addresses and values of its last three results and the adder takes the
+newest match. Consecutive hits on one sum use the loop from the result
+register through the forwarding multiplexer and the 32-bit adder, which is the
+only one-cycle loop. The address compares are made one stage early and
+registered.
+
+SetOVNLayout clears by a flag per sum, so a clear costs no write cycles. The
+flag makes the adder and the drain take zero and is removed by the first
+accumulate. The clear command travels with the accumulates, so it is ordered
+with them.
+
+3.3 Sequencer
+-------------
+
+The tile has no descriptor queue. Each of the three engines takes its
+descriptor on the cycle it arrives and reports idle on ``desc_ready``. Layout
+descriptors load the layout registers and form the split-factor products during
+their own busy time. ExecuteMapping and ExecuteStreaming are walked with
+incremental mixed-radix counters, so no divider or multiplier sits in a
+per-cycle path. The Write descriptor runs in the drain engine beside the
+sequencer.
+
+Some legal descriptors ask for more than one access to a resource in one
+cycle. A streaming step can need VNs in several buffer rows, and a finished
+row can send two sums to one bank. The sequencer sees both from the
+descriptors and spends one extra cycle per extra access (section 5 of
+doc/interface.rst), so every legal program computes the right sums and only
+its rate falls. The holds depend only on descriptors, so all tiles stay in
+step.
+
+4 Top
+=====
+
+The top logic sits in the spine. The network port logic is at the west end,
+next to the port pins, and four station groups sit along the spine, each
+centred under one tile column and serving its north and south tile. The units
+are listed in the table below.
+
+===================== ================== ====================================================================
+Unit                  Module             Function
+===================== ================== ====================================================================
+Ingress               kmte_ingress       Registered ready, packet buffer, credit return
+Configuration decode  kmte_cfg_decode    Packet checks, descriptor and load header extraction
+Descriptor issue      kmte_issue         In-order queue, issue when the engine is idle in all eight tiles
+Load distribution     kmte_load_dist     Load beats east to the stations of the tiles in the mask
+Station               kmte_station       Drop register, 256-to-64-bit load serializer, drain gather
+Egress                kmte_egress        Result packets, tile interleave, egress credits
+Status                kmte_status        Status outputs
+Reset synchronizer    kmte_reset_sync    Asynchronous assertion and synchronous release of rst_n
+===================== ================== ====================================================================
+
+The synchronized reset reaches all tiles through a pipeline of equal depth, so
+every tile leaves reset on the same cycle. A descriptor leaves the issue
+register in cycle 0 and starts in all tiles in cycle 3. One cycle of the
+4-cycle limit is spare for a spine repeater stage.
+
+5 Clocks, modes and test
+========================
+
+There is one clock, ``clk``, and no other clock domain. The modes are listed
+in the table below.
+
+====== ========= ==================================================================
+Mode   Period    Use
+====== ========= ==================================================================
+func   943 ps    Functional operation, setup at SS with 5% OCV, hold at SS and FF
+shift  10 ns     Scan shift at 100 MHz, ``scan_en`` high
+====== ========= ==================================================================
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup
+uncertainty, and hold at SS and FF with 8 ps. The clock enters at the
+southwest corner, runs north in the west channel to the spine and east along
+the spine as a balanced tree to the clock pin in the middle of each tile's pin
+edge and to the spine registers. The top's tree arrives at each tile pin early
+by the tile's own insertion delay. Insertion delay must stay within 595 ps and
+skew within 100 ps across every register and macro of the cluster.
+
+All flops except the reset synchronizer's are scan flops with synchronous
+reset, because ASAP7 has no scan flop with asynchronous reset. Clock gates are
+instantiated through ``kmte_clock_gate`` with the test enable on ``scan_en``.
+Each tile has two chains, and each of the eight cluster chains runs through
+one share of the top's flops and the two chains of one tile, with a lockup
+latch where it enters and leaves the tile. ``scan_mode`` holds the
+synchronized reset released during shift. ``scan_en`` and ``scan_mode`` are not
+registered at the tile pins, because a registered scan enable would capture on
+the first shift edge.
+
+6 Floorplan
+===========
+
+6.1 Tile
+--------
+
+The tile outline follows from the cell estimate and the 54% utilization, which
+counts standard cells and macros over the core. The estimate is given in the
+table below.
+
+========================== ===============================================
+Item                       Estimate
+========================== ===============================================
+Standard cells             25,000 cells, about 3,000 um2 after repair
+Streaming, stationary      4 x fakeram7_256x32, 8.36 x 42.0 um, 1,404 um2
+Output banks               4 x fakeregfile_128x64, 8.36 x 33.6 um, 1,124 um2
+Cells and macros           5,528 um2
+Core at 54%                10,240 um2, a square of about 101 um
+========================== ===============================================
+
+With the pin edge at the top, the two streaming banks are stacked on the west
+edge with their pins facing east towards the column heads. The two stationary
+banks are stacked on the east edge with their pins facing west towards the
+stationary crossbar. The four output banks sit in a row along the south edge
+between the stacks, in facing pairs, under the reduction network. The array
+occupies the middle, and the descriptor port, sequencer, load engine and drain
+engine sit in the band along the pin edge. Macros keep a halo for pin access.
+Tiles route on M1 to M6.
+
+6.2 Cluster
+-----------
+
+The south tiles are placed unflipped and the north tiles flipped about the
+horizontal axis, so both rows present their pin edge to the spine with the
+same pin order. The cluster sizes follow in the table below.
+
+========================== ========================================================
+Item                       Size
+========================== ========================================================
+Tile                       101 x 101 um
+Channels                   10 um between tiles and on the west side (12 um at most)
+Spine                      40 um high, set again from the first global route
+Die width                  10 + 4 x 101 + 3 x 10 + margin, about 448 um
+Die height                 2 x 101 + 40, about 242 um
+========================== ========================================================
+
+The network port, ``rst_n``, the status and the scan pins are on the west edge
+within the spine's height, and ``clk`` is at the southwest corner. Top signals
+cannot cross the tiles, because the tiles use M1 to M6 and M8 carries power,
+so every east-west bus runs in the spine on M2, M4 and M6. The spine carries
+about 700 such wires at its west end. The top routes on M1 to M7.
+
+7 Power
+=======
+
+The tile grid uses the M1 and M2 followpins, M5 and M6 straps and M5 straps
+over the macros' M4 supply pins, with the tile supply pins on M6. The top adds
+M7 straps over the tiles and spine, and M8 and M9 for power only. Power comes
+from the chip's bump array, taken as 16 um pads on M9 on a 50 um pitch for each
+rail, with VDD and VSS offset by 25 um in both directions.
+
+The estimate behind the IR split is given in the table below, at the typical
+corner.
+
+================================= ===============================================
+Item                              Estimate
+================================= ===============================================
+Macros per tile                   4 x 3 mW + 4 x 4 mW = 28 mW
+Macro power density over a tile   28 mW / 0.0102 mm2 = 2.7 W/mm2
+Tile logic at 1.06 GHz            about 12 mW, 1.2 W/mm2
+Cluster, tiles and spine          about 4 W/mm2 over the tiles
+================================= ===============================================
+
+A drop of 1.3% was read at 1.6 W/mm2 with the same bump pitch, so about 3.3%
+would follow at 4 W/mm2 if the grid were only that of the stock flow. The
+static drop limit of 3% is therefore split as 0.5% inside the tile and 2.5% at
+the top, and the top mesh on M7 to M9 is sized for 4 W/mm2 over the tiles.
+The drops of the two levels add. Figures that rest on the abstract SRAM views
+are estimates.
+
+8 Sustained throughput
+======================
+
+The sustained workload has a reduction depth of 36 and 72 output columns. The
+output rows are split across the eight tiles, 7 rows per tile in each chunk,
+which fills one output half (504 of 512 sums). Chunks alternate between the
+two output halves, so the Write of one chunk drains while the next chunk
+computes. The weights are multicast to all tiles and the stationary banks
+ping-pong in chunks of 256 VNs.
+
+The per-mapping budget is computed by model/budget.py and listed in section
+8.1. The testbench measures the rate on the RTL and prints it as
+``FIGURE macs_per_cycle``.
