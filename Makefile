@@ -1,0 +1,143 @@
+# ============================================================================
+# Makefile : Kanab-MTE tile and cluster build
+# ============================================================================
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+include $(ROOT)/tools/flow.mk
+
+.PHONY: all synth floorplan place abstract ci-flow check-floorplan \
+        tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
+        cluster-synth cluster-floorplan cluster-place clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+TILE_UNITS := kmte_pkg kmte_clock_gate kmte_sram_sp kmte_sram_tp \
+              kmte_desc_port kmte_seq kmte_addr_gen kmte_birrd kmte_birrd_switch \
+              kmte_load kmte_sbuf kmte_wbuf kmte_obank kmte_drain \
+              kmte_stream_xbar kmte_stat_xbar kmte_nest kmte_pe kmte_tile
+TOP_UNITS  := kmte_pkg kmte_clock_gate kmte_reset_sync \
+              kmte_ingress kmte_cfg_decode kmte_issue kmte_load_dist \
+              kmte_station kmte_egress kmte_status kmte_cluster
+
+TILE_RTL    ?= $(foreach unit,$(TILE_UNITS),$(ROOT)/rtl/$(unit).sv)
+CLUSTER_RTL ?= $(foreach unit,$(TOP_UNITS),$(ROOT)/rtl/$(unit).sv)
+
+TILE_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_256x32.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+PNR_THREADS     := 8
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+TILE_RESULTS := $(call results,kmte_tile)
+TILE_FLOW    := $(ROOT)/flow/kmte_tile
+COMMON_FLOW  := $(ROOT)/flow/common
+
+tile-synth:
+	$(call synthesize,kmte_tile,$(TILE_RTL),$(TILE_MACRO_LIBS),)
+
+tile-floorplan: tile-synth
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/floorplan, \
+	  $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/macros.tcl \
+	  $(TILE_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl, \
+	  $(TILE_RESULTS)/2_1_floorplan.odb)
+	$(call orfs,kmte_tile,$(PNR_THREADS),floorplan)
+
+tile-place-inputs: tile-floorplan
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/place, \
+	  $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
+	  $(TILE_RESULTS)/3_1_place_gp_skip_io.odb)
+
+tile-place: tile-place-inputs
+	$(call orfs,kmte_tile,$(PNR_THREADS),place)
+
+# Placed tile as DEF, for the open tools and the sign-off command
+tile-def: tile-place
+	$(call PNR_RUN,$(ROOT)/scripts/write_def.tcl, \
+	  DATABASE=$(TILE_RESULTS)/3_place.odb DEF_FILE=$(BUILD)/kmte_tile/placed.def)
+
+# Views of the placed tile, one layout session per corner
+TILE_VIEWS := $(BUILD)/kmte_tile/abstract
+
+tile-abstract: tile-place
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/abstract, \
+	  $(TILE_RESULTS)/3_place.odb $(ROOT)/constraints/kmte_tile.sdc $(COMMON_FLOW)/abstract.tcl, \
+	  $(TILE_VIEWS)/kmte_tile_slow.lib)
+	@if [ ! -f $(TILE_VIEWS)/kmte_tile_slow.lib ]; then \
+	  mkdir -p $(TILE_VIEWS); \
+	  grep -v set_driving_cell $(ROOT)/constraints/kmte_tile.sdc > $(TILE_VIEWS)/kmte_tile.abstract.sdc; \
+	  for corner in slow fast; do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    $(call PNR_RUN,$(COMMON_FLOW)/abstract.tcl, \
+	      DATABASE=$(TILE_RESULTS)/3_place.odb SDC_FILE=$(TILE_VIEWS)/kmte_tile.abstract.sdc \
+	      CORNER_NAME=$$corner LIB_FILES="$$libs $(TILE_MACRO_LIBS)" ABSTRACT_DIR=$(TILE_VIEWS)) \
+	      > $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Cluster
+# ----------------------------------------------------------------------------
+# The tiles are hard blocks here, read as the views that tile-abstract writes.
+CLUSTER_RESULTS := $(call results,kmte_cluster)
+CLUSTER_FLOW    := $(ROOT)/flow/kmte_cluster
+
+cluster-synth: tile-abstract
+	$(call synthesize,kmte_cluster,$(CLUSTER_RTL),$(TILE_VIEWS)/kmte_tile_slow.lib,)
+
+cluster-floorplan: cluster-synth
+	$(call content_guard,$(BUILD)/kmte_cluster/stamps/floorplan, \
+	  $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/macros.tcl \
+	  $(CLUSTER_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl $(TILE_VIEWS)/kmte_tile.lef, \
+	  $(CLUSTER_RESULTS)/2_1_floorplan.odb)
+	$(call orfs,kmte_cluster,$(PNR_THREADS),floorplan)
+
+cluster-place: cluster-floorplan
+	$(call content_guard,$(BUILD)/kmte_cluster/stamps/place, \
+	  $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
+	  $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb)
+	$(call orfs,kmte_cluster,$(PNR_THREADS),place)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The tile through global placement, its constraints, macros and supplies,
+# the equivalence of its last netlist, and its floorplan targets.
+ci-flow: tile-place-inputs
+	$(call orfs,kmte_tile,$(PNR_THREADS),$(TILE_RESULTS)/3_3_place_gp.odb)
+	$(call PNR_RUN,$(ROOT)/scripts/check_design.tcl, \
+	  DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb SDC_FILE=$(ROOT)/constraints/kmte_tile.sdc \
+	  LIB_FILES="$(SLOW_LIBS) $(TILE_MACRO_LIBS)")
+	$(call PNR_RUN,$(ROOT)/scripts/write_netlist.tcl, \
+	  DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb NETLIST=$(BUILD)/kmte_tile/placed.v)
+	$(call equivalence,kmte_tile,$(BUILD)/kmte_tile/placed.v, \
+	  $(SLOW_LIBS) $(TILE_MACRO_LIBS))
+	$(call PNR_RUN,$(ROOT)/scripts/check_floorplan.tcl, \
+	  DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb LEVEL=kmte_tile FLOW_CONFIG=$(TILE_FLOW)/config.mk)
+
+# Floorplan and scan targets of a placed level (LEVEL, DATABASE to override)
+LEVEL ?= kmte_tile
+
+check-floorplan:
+	$(call PNR_RUN,$(ROOT)/scripts/check_floorplan.tcl, \
+	  DATABASE=$(if $(DATABASE),$(DATABASE),$(call results,$(LEVEL))/3_place.odb) \
+	  LEVEL=$(LEVEL) FLOW_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk)
+
+# ----------------------------------------------------------------------------
+# Aggregates
+# ----------------------------------------------------------------------------
+synth: tile-synth cluster-synth
+floorplan: tile-floorplan cluster-floorplan
+place: tile-place cluster-place
+abstract: tile-abstract
+
+# ----------------------------------------------------------------------------
+# Verification and sign-off
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD)/kmte_tile $(BUILD)/kmte_cluster

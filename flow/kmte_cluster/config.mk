@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk : flow settings for the cluster top
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+TILE_VIEWS  := $(PROJECT_DIR)/build/kmte_tile/abstract
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = kmte_cluster
+export DESIGN_NICKNAME = kmte_cluster
+export VERILOG_FILES   = $(PROJECT_DIR)/rtl/kmte_cluster.sv
+export SDC_FILE        = $(PROJECT_DIR)/constraints/kmte_cluster.sdc
+export KMTE_SDC        = $(SDC_FILE)
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/kmte_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/kmte_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/kmte_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/kmte_tile_fast.lib
+export GDS_ALLOW_EMPTY = kmte_tile|fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two rows of four tiles (126.36 um) around a spine of 39.96 um, with 10.37 um
+# west of the tiles, 10.15 um channels and 1.08 um east. Tile origins sit on a
+# 0.432 um grid in x and 2.16 um in y, so the tiles' pins and rows land on the
+# top's tracks and rows in both orientations. The core stops 1.08 um short of
+# the west and east die edges, so the rails end inside and only M9 is a pin.
+export DIE_AREA            = 0 0 547.344 292.68
+export CORE_AREA           = 1.08 0 546.264 292.68
+export KMTE_TILE_PITCH     = 136.512
+export KMTE_TILE_WEST      = 10.368
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
+export SCAN_CHAINS            = 8
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0

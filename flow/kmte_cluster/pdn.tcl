@@ -1,0 +1,36 @@
+# ============================================================================
+# pdn.tcl : cluster power grid, M1 to M9
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+# Rails feed the spine and channel cells. M7 straps run north over tiles and
+# spine alike, and M8 and M9 carry power only, as a mesh to the bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# The deck's cut spacing on V8 needs a wider pitch than the default array.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+# Each tile brings its supplies on M6 straps, which the top's M7 straps cross.
+# The default V6 arrays break the cut spacing, so they get a wider pitch.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells kmte_tile -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

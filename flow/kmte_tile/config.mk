@@ -1,0 +1,69 @@
+# ============================================================================
+# config.mk : flow settings for the tile partition
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = kmte_tile
+export DESIGN_NICKNAME = kmte_tile
+export VERILOG_FILES   = $(PROJECT_DIR)/rtl/kmte_tile.sv
+export SDC_FILE        = $(PROJECT_DIR)/constraints/kmte_tile.sdc
+export KMTE_SDC        = $(SDC_FILE)
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES            = fakeram7_256x32 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The netlist holds 4,919 um2 of cells and 2,528 um2 of memories. With 12%
+# growth through repair and the tree, 54% utilization needs 14,900 um2 of
+# core. That is 2260 sites by 452 rows (122.04 um square), on a 2.16 um margin
+# that keeps the core corner on both the row and the M4 track grid.
+export DIE_AREA            = 0 0 126.36 126.36
+export CORE_AREA           = 2.16 2.16 124.2 124.2
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
+export SCAN_CHAINS            = 2
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Port budgets count from the built tree, so setup repair waits for the
+# constraints to be read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
