@@ -1,5 +1,5 @@
 // ============================================================================
-// kmte_pkg.sv : shared sizes, opcodes and field positions
+// kmte_pkg.sv : common sizes, opcodes and field positions
 // ============================================================================
 
 package kmte_pkg;
