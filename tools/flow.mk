@@ -16,9 +16,10 @@ ASAP7_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_GROUPS  := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
 corner_libs  = $(foreach group,$(LIB_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(1)_$(2)_nldm,$(group)))
 
-# All thresholds of one corner: SS for slow, FF for fast
-SLOW_LIBS := $(call corner_libs,LVT,SS) $(call corner_libs,RVT,SS) $(call corner_libs,SLVT,SS)
-FAST_LIBS := $(call corner_libs,LVT,FF) $(call corner_libs,RVT,FF) $(call corner_libs,SLVT,FF)
+# All thresholds of one corner: SS for slow, FF for fast, TT for typical
+SLOW_LIBS    := $(call corner_libs,LVT,SS) $(call corner_libs,RVT,SS) $(call corner_libs,SLVT,SS)
+FAST_LIBS    := $(call corner_libs,LVT,FF) $(call corner_libs,RVT,FF) $(call corner_libs,SLVT,FF)
+TYPICAL_LIBS := $(call corner_libs,LVT,TT) $(call corner_libs,RVT,TT) $(call corner_libs,SLVT,TT)
 
 # Flops and clock gates come from the first threshold. Flops without a scan
 # twin are barred, so every flop maps to DFFHQN, which the floorplan swaps to
