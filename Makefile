@@ -9,7 +9,7 @@ include $(ROOT)/tools/flow.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
-        cluster-synth cluster-floorplan cluster-place clean
+        cluster-synth cluster-floorplan cluster-place cluster-def early pictures clean
 
 all: place
 
@@ -66,12 +66,16 @@ TILE_VIEWS := $(BUILD)/kmte_tile/abstract
 tile-abstract: tile-place
 	$(call content_guard,$(BUILD)/kmte_tile/stamps/abstract, \
 	  $(TILE_RESULTS)/3_place.odb $(ROOT)/constraints/kmte_tile.sdc $(COMMON_FLOW)/abstract.tcl, \
-	  $(TILE_VIEWS)/kmte_tile_slow.lib)
-	@if [ ! -f $(TILE_VIEWS)/kmte_tile_slow.lib ]; then \
+	  $(TILE_VIEWS)/kmte_tile_typical.lib)
+	@if [ ! -f $(TILE_VIEWS)/kmte_tile_typical.lib ]; then \
 	  mkdir -p $(TILE_VIEWS); \
 	  grep -v set_driving_cell $(ROOT)/constraints/kmte_tile.sdc > $(TILE_VIEWS)/kmte_tile.abstract.sdc; \
-	  for corner in slow fast; do \
-	    case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  for corner in slow fast typical; do \
+	    case $$corner in \
+	      slow) libs="$(SLOW_LIBS)";; \
+	      fast) libs="$(FAST_LIBS)";; \
+	      typical) libs="$(TYPICAL_LIBS)";; \
+	    esac; \
 	    $(call PNR_RUN,$(COMMON_FLOW)/abstract.tcl, \
 	      DATABASE=$(TILE_RESULTS)/3_place.odb SDC_FILE=$(TILE_VIEWS)/kmte_tile.abstract.sdc \
 	      CORNER_NAME=$$corner LIB_FILES="$$libs $(TILE_MACRO_LIBS)" ABSTRACT_DIR=$(TILE_VIEWS)) \
@@ -101,6 +105,10 @@ cluster-place: cluster-floorplan
 	  $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
 	  $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),place)
+
+cluster-def: cluster-place
+	$(call PNR_RUN,$(ROOT)/scripts/write_def.tcl, \
+	  DATABASE=$(CLUSTER_RESULTS)/3_place.odb DEF_FILE=$(BUILD)/kmte_cluster/placed.def)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -138,6 +146,35 @@ abstract: tile-abstract
 # ----------------------------------------------------------------------------
 # Verification and sign-off
 # ----------------------------------------------------------------------------
+SIGNOFF ?= signoff
+
+# Constraints and taps of both placed levels. Both levels are judged before
+# the target fails, each into a folder of its own.
+early: tile-def cluster-def
+	@cd $(ROOT) && status=0; \
+	for level in kmte_tile kmte_cluster; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(PNR_THREADS) --out $(BUILD)/$$level/early \
+	    --early $(BUILD)/$$level/placed.def || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+KLAYOUT       ?= klayout
+ASAP7_LEF     := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS  := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURES      := $(ROOT)/doc/pictures
+
+pictures: tile-def cluster-def
+	@mkdir -p $(PICTURES)
+	env LEF_FILES="$(PICTURE_LEFS) $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_128x64.lef" \
+	  DEF_FILE=$(BUILD)/kmte_tile/placed.def IMAGE_WIDTH=600 IMAGE_FILE=$(PICTURES)/kmte_tile.png \
+	  $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
+	env LEF_FILES="$(PICTURE_LEFS) $(TILE_VIEWS)/kmte_tile.lef" \
+	  DEF_FILE=$(BUILD)/kmte_cluster/placed.def IMAGE_WIDTH=1000 IMAGE_FILE=$(PICTURES)/kmte_cluster.png \
+	  $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)/kmte_tile $(BUILD)/kmte_cluster

@@ -20,8 +20,9 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# Shift holds scan_en high, so every scan flop takes SI and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths to the scan flops and clock
+# gates are timed at the shift clock, for the last shift and the capture alike.
+
 # scan_mode holds the synchronized reset released for the whole test.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -32,8 +33,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.40 * $period}]
 
-# Scan chains
-set inputs  [get_ports {scan_in[*]}]
+# Scan chains and enable
+set inputs  [get_ports {scan_en scan_in[*]}]
 set outputs [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_load 10 $outputs

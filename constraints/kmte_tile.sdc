@@ -17,6 +17,12 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The memories have a typical view only, so they take a 10% derate each way
+# in place of the corner they lack.
+set memories [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late  -cell_delay 1.10 $memories
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------

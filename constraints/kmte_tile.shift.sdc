@@ -17,11 +17,18 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The memories have a typical view only, so they take a 10% derate each way
+# in place of the corner they lack.
+set memories [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late  -cell_delay 1.10 $memories
+
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# Shift holds scan_en high, so every scan flop takes SI and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths to the scan flops and clock
+# gates are timed at the shift clock, for the last shift and the capture alike.
+
 # The tester holds scan_mode high for the whole test.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -32,8 +39,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {round(0.40 * $period)}]
 
-# Scan chains
-set inputs  [get_ports {scan_in[*]}]
+# Scan chains and enable
+set inputs  [get_ports {scan_en scan_in[*]}]
 set outputs [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_load 10 $outputs
