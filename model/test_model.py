@@ -146,28 +146,30 @@ def decode_results(sizes, egress):
 
 
 def check_workload_matmul(fault):
-    # One chunk of the sustained program (both dataflows at ROWS = 4) against
-    # a direct matrix product. Wrong input: one weight changed in the
-    # reference product only.
+    # One pair of chunks of the sustained program (both dataflows, both
+    # output halves, at ROWS = 4) against a direct matrix product. Wrong
+    # input: one weight changed in the reference product only.
     sizes = km.Sizes(4)
-    work = budget.Workload(sizes, 2, "wos", 1, seed=3)
+    work = budget.Workload(sizes, 2, "pair", 2, seed=3)
     cluster = km.Cluster(4)
     results = decode_results(sizes, cluster.run(work.build().beats()))
     weights = [row[:] for row in work.weights]
     if fault:
         weights[7][11] += 1
     o_layout = work.o_layout()
-    write, tiles = results[0]
-    for tile in range(km.TILES):
-        inputs = work.inputs[0][tile]
-        for index in range(write["count"]):
-            q_vn, p = o_layout.coords(index)
-            for element in range(sizes.rows):
-                q = q_vn * sizes.rows + element
-                if q < budget.N and p < work.m:
-                    expected = sum(inputs[p][k] * weights[k][q] for k in range(budget.K))
-                    assert tiles[tile][index][element] == expected, (tile, p, q)
+    assert len(results) == work.chunks
+    for chunk, (write, tiles) in enumerate(results):
+        for tile in range(km.TILES):
+            inputs = work.inputs[chunk][tile]
+            for index in range(write["count"]):
+                q_vn, p = o_layout.coords(index)
+                for element in range(sizes.rows):
+                    q = q_vn * sizes.rows + element
+                    if q < budget.N and p < work.m:
+                        expected = sum(inputs[p][k] * weights[k][q] for k in range(budget.K))
+                        assert tiles[tile][index][element] == expected, (chunk, tile, p, q)
     assert cluster.status_code == km.ERR_NONE
+    assert not cluster.all_hazards()
 
 
 def small_layer(sizes, rng, program, half, outputs, clear=True):
