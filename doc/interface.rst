@@ -75,12 +75,12 @@ credits again after ``in_ready`` rises.
 
 ``rst_n`` resets the whole cluster, which has one clock domain. It is
 synchronized inside and released to all eight tiles and the top logic on the
-same cycle. While it is asserted and until the synchronized reset ends,
-``in_ready`` is low, no credit is returned, ``out_valid`` is low and every
-queue, buffer and counter is cleared. Buffer contents (the SRAMs) are kept but
-are undefined to a program, except that output sums are only ever read after
-a SetOVNLayout has cleared them. The first beat can be sent in the first cycle
-in which ``in_ready`` is high and the router holds a returned credit.
+same cycle. ``in_ready``, ``in_credit`` and ``out_valid`` are low from the
+first clock edge after ``rst_n`` falls until the synchronized reset ends.
+Every queue, buffer and counter is cleared. Streaming and stationary buffer
+contents are kept but are undefined to a program, and every output sum reads
+as 0 until it is accumulated. The first beat can be sent in the first cycle in
+which ``in_ready`` is high and the router holds a returned credit.
 
 2.4 Status
 ----------
@@ -157,10 +157,13 @@ B = ceil(count x ceil(ROWS/2) / 4).
 3.4 Packet errors
 -----------------
 
-A packet of unknown type is dropped up to ``in_last`` (code 1). When
-``in_last`` comes before the beat that the header implies, or does not come
-on it, the rest of the packet up to ``in_last`` is dropped (code 2). The
-descriptors and load words received before the error stand. A load header
+A packet of unknown type is dropped up to ``in_last`` (code 1). A
+configuration header with n = 0 is a length error (code 2). When ``in_last``
+comes before the beat that the header implies, or does not come on it, the
+error is raised (code 2), the beat on which it shows still counts, and the
+rest of the packet up to ``in_last`` is dropped. The descriptors and load
+words received before the error stand, and a load cut short is padded with
+zero words up to its word count. A load header
 with a mask of 0 or a range over 256 rows drops the packet (code 6). Each
 illegal descriptor in a configuration packet is dropped alone and the legal
 ones around it are kept (codes 3 to 5). Illegal descriptors never reach a
@@ -296,7 +299,7 @@ Case                                                 Outcome
 ==================================================== ====================================================================
 Two descriptors for one engine                       The second is issued only after the first has finished in all tiles
 ExecuteMapping while a stream runs                   Allowed; the fill writes the shadow set while the active set computes
-ExecuteMapping before the last mapping is swapped in Waits at the top until the swap has reached every PE row
+ExecuteMapping before the last mapping is swapped in Waits at the top until a stream has swapped it in
 ExecuteStreaming or a layout while a fill runs       Waits at the top until the fill ends
 A step whose VNs lie in k VN rows                    k reads per element; the array advances every k cycles
 Two outputs of one PE row for one bank               The second is sent the next cycle; the array holds one cycle
@@ -315,6 +318,10 @@ Results of several tiles                             Interleaved beat by beat in
 
 The throughput of a legal program depends only on its descriptors and on the
 egress, never on data. Every tile holds on the same cycles.
+
+A program must put an ExecuteStreaming between two ExecuteMapping
+descriptors. A second mapping waits until the first is swapped in, and the
+in-order issue then stops until reset.
 
 6 Tile ports
 ============
@@ -339,7 +346,7 @@ ld_ready     out   1     At least 4 free load entries
 dr_valid     out   1     Drain beat, taken whenever high
 dr_last      out   1     Last drain beat of a Write
 dr_data      out   64    Two sums, first in [31:0]
-dr_ready     in    1     At least 4 free drain entries in the station
+dr_ready     in    1     The station can take the beats in flight
 sts_idle     out   1     Engines idle, nothing in flight
 sts_error    out   1     A load was refused (sticky)
 scan_en      in    1     Scan shift enable
@@ -350,7 +357,10 @@ scan_out     out   2     Scan chain outputs
 
 The load and drain ports take every beat whose valid is high. A sender
 samples the ready flag through at most one register and sends only while it
-is high, so at most three beats arrive after it falls.
+is high. ``ld_ready`` is high while at least 4 load entries are free, so the
+beats in flight when it falls are taken. The station raises ``dr_ready`` only
+while its four-beat gather line can take the beats it holds, every beat that
+the last two ready cycles can still bring, and one more.
 
 The tile load header holds the start row in bits [63:56], the word count in
 bits [55:47], the bank in bit 1 and the target buffer in bit 0 (1 streaming).

@@ -12,7 +12,7 @@ Kanab-MTE cluster specification
 Kanab-MTE is an INT8 matrix engine cluster for a data-center inference
 accelerator, which carries 256 of them. It is built in ASAP7 for one clock of
 943 ps (1.06 GHz). Eight copies of one hardened tile (level ``kmte_tile``) sit
-in two rows of four around a horizontal spine that holds the shared top logic
+in two rows of four around a horizontal spine that holds the common top logic
 (level ``kmte_cluster``). The cluster holds 64 SRAM macros and is planned at
 about 214,000 placed cells.
 
@@ -101,9 +101,9 @@ sign-extended to 32 bits, into the reduction network. Its three registered
 stages add the sums of columns that share one output and steer each result to
 the lane of its bank. The sequencer computes each bank's address and valid in
 a parallel pipeline of the same depth, so no bank address depends on the last
-switch stage. A row's sums reach their bank input register 5 cycles after
-leaving the array, or 6 for the second pass of a bank collision, within the
-6-cycle requirement.
+switch stage. A row's sums reach their bank input register 3 cycles after
+leaving the array, and each extra pass of a bank collision adds one cycle, so
+the 6-cycle requirement holds for up to four passes.
 
 3.2 Output bank
 ---------------
@@ -207,19 +207,26 @@ the first shift edge.
 6.1 Tile
 --------
 
-The tile outline follows from the cell estimate and the 54% utilization, which
-counts standard cells and macros over the core. The estimate is given in the
-table below.
+The tile outline follows from the synthesized size and the 54% utilization,
+which counts standard cells and macros over the core. The plan estimated
+25,000 cells and 3,000 um2 of cells. The RTL synthesizes to about 31,500 cells
+and 4,900 um2 (runs/tile_first_placement.rst), and the outline was derived
+again from that figure, as the table below shows.
 
 ========================== ===============================================
-Item                       Estimate
+Item                       Size
 ========================== ===============================================
-Standard cells             25,000 cells, about 3,000 um2 after repair
+Standard cells             31,500 cells, 4,920 um2 after synthesis
+Growth through repair      12%, 5,510 um2
 Streaming, stationary      4 x fakeram7_256x32, 8.36 x 42.0 um, 1,404 um2
 Output banks               4 x fakeregfile_128x64, 8.36 x 33.6 um, 1,124 um2
-Cells and macros           5,528 um2
-Core at 54%                10,240 um2, a square of about 101 um
+Cells and macros           9,040 um2 with growth
+Core at 54% with growth    about 14,900 um2, 122.04 um square
+Tile outline               126.36 um square, 2.16 um margin on every side
 ========================== ===============================================
+
+The 2.16 um margin keeps the core corner on both the row grid and the M4
+track grid.
 
 With the pin edge at the top, the two streaming banks are stacked on the west
 edge with their pins facing east towards the column heads. The two stationary
@@ -240,11 +247,11 @@ same pin order. The cluster sizes follow in the table below.
 ========================== ========================================================
 Item                       Size
 ========================== ========================================================
-Tile                       101 x 101 um
+Tile                       126.36 x 126.36 um
 Channels                   10 um between tiles and on the west side (12 um at most)
 Spine                      40 um high, set again from the first global route
-Die width                  10 + 4 x 101 + 3 x 10 + margin, about 448 um
-Die height                 2 x 101 + 40, about 242 um
+Die width                  10 + 4 x 126.36 + 3 x 10 + 1.9 margin = 547.34 um
+Die height                 2 x 126.36 + 40 = 292.68 um (rounded to the row grid)
 ========================== ========================================================
 
 The network port, ``rst_n``, the status and the scan pins are on the west edge
@@ -269,15 +276,17 @@ corner.
 Item                              Estimate
 ================================= ===============================================
 Macros per tile                   4 x 3 mW + 4 x 4 mW = 28 mW
-Macro power density over a tile   28 mW / 0.0102 mm2 = 2.7 W/mm2
-Tile logic at 1.06 GHz            about 12 mW, 1.2 W/mm2
-Cluster, tiles and spine          about 4 W/mm2 over the tiles
+Macro power density over a tile   28 mW / 0.0160 mm2 = 1.8 W/mm2
+Tile logic at 1.06 GHz            about 15 mW, 0.9 W/mm2
+Cluster, tiles and spine          under 4 W/mm2 over the tiles
 ================================= ===============================================
 
-A drop of 1.3% was read at 1.6 W/mm2 with the same bump pitch, so about 3.3%
-would follow at 4 W/mm2 if the grid were only that of the stock flow. The
-static drop limit of 3% is therefore split as 0.5% inside the tile and 2.5% at
-the top, and the top mesh on M7 to M9 is sized for 4 W/mm2 over the tiles.
+A mesh fed from this bump pitch is expected to drop about 1.3% at 1.6 W/mm2,
+so about 3.3% would follow at 4 W/mm2. The static drop limit of 3% is therefore
+split as 0.5% inside the tile and 2.5% at the top, and the top mesh on M7 to M9
+is sized for 4 W/mm2 over the tiles. The larger tile outline lowers the density
+to about 2.7 W/mm2, which leaves margin in that sizing. The tile logic figure
+is an estimate until the power run of the sustained workload exists.
 The drops of the two levels add. Figures that rest on the abstract SRAM views
 are estimates.
 
@@ -286,11 +295,40 @@ are estimates.
 
 The sustained workload has a reduction depth of 36 and 72 output columns. The
 output rows are split across the eight tiles, 7 rows per tile in each chunk,
-which fills one output half (504 of 512 sums). Chunks alternate between the
-two output halves, so the Write of one chunk drains while the next chunk
-computes. The weights are multicast to all tiles and the stationary banks
-ping-pong in chunks of 256 VNs.
+which fills one output half (504 of 512 sums). Chunks alternate between the two
+output halves, so the Write of one chunk drains while the next chunk computes.
+The weights are multicast to all tiles.
 
-The per-mapping budget is computed by model/budget.py and listed in section
-8.1. The testbench measures the rate on the RTL and prints it as
+Each chunk runs the eight main reduction VNs as four input-stationary streams
+of 72 steps (Gr = 2, the seven rows on the PE rows), and the ninth reduction
+VN as five weight-stationary mappings of 7 steps (Gr = Gc = 4), each of which
+serves both chunks of a pair, one stream into each output half. One W and one
+I layout serve the whole run, and loads follow the long streams only. The
+budget per chunk at ``ROWS`` = 4 is given in the table below, from
+model/budget.py, which times the program with the costs measured on the RTL.
+
+================================ ===========================================
+Item                             Cycles or beats per chunk
+================================ ===========================================
+Main streams                     4 x 299 cycles (288 reads, setup, hand-off)
+Leftover streams                 5 x 44 cycles, shared by two chunks
+Loads                            397 words per tile, behind the streams
+Drain                            252 beats per tile, beside the next chunk
+Egress                           505 beats of 256 bits
+================================ ===========================================
+
+The predicted and measured rates for each ``ROWS`` are given in the table
+below, for 12 chunks (runs/rows_study.rst, runs/workload.rst).
+
+====== =============== ========== ================ ==================
+ROWS   Rows per chunk  Predicted  Measured on RTL  Tile cells
+====== =============== ========== ================ ==================
+3      6               86.7       86.17            29,587
+4      7               97.6       97.48            31,531
+5      6               79.7       79.26            34,349
+====== =============== ========== ================ ==================
+
+Only ``ROWS`` = 4 reaches the 88 MACs per cycle of the specification with
+margin, so it is the size chosen, although ``ROWS`` = 3 lies nearer the
+25,000-cell estimate. The testbench prints the measured rate as
 ``FIGURE macs_per_cycle``.

@@ -312,6 +312,16 @@ were made on the committed RTL.
      - not run
      - not taken
      - 22,333
+   * - early 3
+     - tile, cluster
+     - early checks on runs 16 and G with the tile port budgets added: PARTIAL at both levels (``make early``)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - 32,797 / 22,333
    * - 17
      - tile
      - global placement, ci-flow pass

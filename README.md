@@ -1,0 +1,77 @@
+# Kanab-MTE
+
+Kanab-MTE is an eight-tile INT8 matrix engine cluster for a data-center
+inference accelerator, built in ASAP7 for one clock of 943 ps (1.06 GHz).
+Eight copies of one hardened tile (`kmte_tile`, 4 columns by 4 rows of
+multiply-accumulate PEs, two crossbars, a butterfly reduction network, four
+accumulating output banks and 8 SRAM macros) sit in two rows around a spine
+of top logic (`kmte_cluster`) that decodes in-band configuration packets,
+broadcasts descriptors and moves data between the tiles and a 256-bit
+network port. The specification is in [doc/spec.rst](doc/spec.rst) and the
+ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
+
+![Placed cluster](doc/pictures/kmte_cluster.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size. Clock trees, routing, GDS and the full sign-off run are not done yet.
+
+## Targets and results
+
+The table below gives each target of the specification against the latest
+measured result and the run that gave it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained workload | at least 88 MACs per cycle | 97.48 | testbench `+test=workload`, runs/workload.rst |
+| Tile cells after synthesis | 25,000 planned, 50,000 ceiling | 31,531 | runs/runs.rst, run 16, commit 6a6d916 |
+| Top cells after synthesis | 14,000 planned, 28,000 ceiling | 18,141 | runs/runs.rst, run G, commit 6a6d916 |
+| Tile setup at placement, SS, 5% OCV, ideal clock | WNS at least -47 ps | +29.0 ps | runs/runs.rst, run 16 |
+| Cluster setup at placement, same conditions | WNS at least -47 ps | -5.5 ps | runs/runs.rst, run G |
+| Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles together | RTL assertions in every bench run |
+| Row sums to bank | at most 6 cycles | 3 cycles, one more per collision pass | RTL assertion in every bench run |
+| Tile utilization | 54% | 54.2% at placement | runs/runs.rst, run 16 |
+| SLVT cells | at most 28% per level | 8.9% tile, about 5% top | runs/tile_first_placement.rst |
+| Insertion delay, skew | 595 ps, 100 ps | not measured yet | |
+| Static IR drop | 0.5% tile, 2.5% top | not measured yet | |
+
+## Use
+
+The project needs the sign-off command `signoff` (the only source of a
+sign-off verdict), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
+platform, Verilator and Python 3. The tools behind synthesis, layout,
+simulation and equivalence, with their versions, are listed in
+[tools/README.rst](tools/README.rst).
+
+| Command | Result |
+|---|---|
+| `make test` | The checks of continuous integration (below) |
+| `make tile-place`, `make cluster-place` | Synthesis, floorplan and placement of one level |
+| `make ci-flow` | The tile through global placement with its design, equivalence and floorplan checks |
+| `make early` | The sign-off command's early check of both placed levels |
+| `make pictures` | The layout pictures in doc/pictures |
+| `python3 model/test_model.py` | Checks of the reference model |
+| `python3 model/gen_cases.py` | Writes tests/cases from the model |
+
+`make test` runs the model checks, `signoff run --only lock,design,bench,mutants`
+at both levels, `make ci-flow` and `make early`. build/ holds every output;
+it can be a link to a larger disk.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | The top-level testbench and the simulation models of the macros |
+| model/ | Reference model, throughput budget and test case generator |
+| tests/cases/ | Test cases written by model/gen_cases.py |
+| constraints/ | SDC of both levels, functional and shift modes |
+| flow/ | Floorplan, macro, pin, power grid, scan and repair scripts per level |
+| scripts/ | Own checks and reports |
+| tools/ | Everything that names the tools: make include, synthesis script, equivalence job |
+| signoff/ | Sign-off configurations, the specification's locked limits and the open items |
+| doc/ | Specification, interface, review findings, pictures |
+| runs/ | Run table and records of the runs that decided something |
+
+## Open items
+
+Open items stand in signoff/pending and tb/pending with their figures.
