@@ -60,8 +60,7 @@
       "+test=r1_issue",
       "+test=r2_bank",
       "+test=r3_swap",
-      "+test=r6_collision",
-      "+test=r7_multirow",
+      "+test=edges +cases=r6_collision:r7_multirow:edges",
       "+test=r8_two_layer",
       "+test=illegal",
       "+test=reset",

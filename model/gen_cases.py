@@ -435,6 +435,118 @@ def case_random(sizes, seed):
     return builder.finish(i_layout).beats(), 0
 
 
+def heavy_stream(rng, sizes, w_layout, i_layout, o_layout, df):
+    # A mapping and stream whose steps need multi-row reads and bank
+    # collision holds in the same steps
+    stat_rows = w_layout.fr if df == 1 else i_layout.fr
+    stat_cols = w_layout.f0 * w_layout.f1 if df == 1 else i_layout.f0 * i_layout.f1
+    stream_count = i_layout.f0 * i_layout.f1 if df == 1 else w_layout.f0 * w_layout.f1
+    best = None
+    for _ in range(400):
+        mapping = theta(rng.randint(1, 4), rng.randint(1, 4), rng.randint(0, stat_rows - 1),
+                        rng.randint(0, stat_cols - 1), rng.randint(0, 3), rng.randint(0, 3))
+        es = {"m0": rng.randint(0, stream_count - 1), "sm": rng.randint(1, 5), "t": rng.randint(4, 8), "df": df}
+        multirow, collision = km.stream_holds(sizes, mapping, es, w_layout, i_layout, o_layout)
+        score = min(multirow, collision)
+        if best is None or score > best[0]:
+            best = (score, mapping, (es["m0"], es["sm"], es["t"]))
+    return best[1], best[2]
+
+
+def case_edges(sizes, seed):
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    program = builder.program
+    rows = sizes.rows
+    slots = sizes.ovn_slots_half
+    bank_vns = min(km.BUF_DEPTH, sizes.vn_slots)
+
+    # Operands that fill a whole bank, the weights as one load of 256 words
+    w_layout = km.Layout("W", 0, 4, bank_vns // 4 // 2, 2)
+    i_layout = km.Layout("I", 1, 4, bank_vns // 4 // 2, 2)
+    o_layout = km.Layout("O", 0, 4, slots // 4, 1)
+    full = builder.layer(1, w_layout, i_layout, o_layout, 0, [], packet_words=256)
+
+    # New inputs over the whole streaming bank, in loads of 200 and 56 words
+    _, inputs = builder.tensors(w_layout, i_layout)
+    for tile in range(km.TILES):
+        image = builder.i_image(i_layout, inputs[tile])
+        words = [image.get(row, 0) for row in range(km.BUF_DEPTH)]
+        program.load(1 << tile, km.TARGET_STREAM, full["stream_bank"], 0, words[:200])
+        program.load(1 << tile, km.TARGET_STREAM, full["stream_bank"], 200, words[200:])
+
+    # Columns 0 and 2, and 1 and 3, reduce over both k rows, and rows ah give
+    # q = ah, so 64 steps of stride 2 reach every output VN of the half
+    steps = ceil_div(slots, 2)
+    program.desc(km.mapping(2, 1, 0, 0, 1, 0, 1, full["stat_bank"]))
+    program.desc(km.stream(1, 0, 2, steps, rows, full["stream_bank"], 0))
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    program.desc(km.write(0, 0, slots))
+
+    # An output layout of one VN clears only that VN, and the rest of the
+    # half keeps the sums above
+    small = km.Layout("O", 0, 1, 1, 1)
+    program.desc(layout_word(small, 0))
+    program.desc(km.stream(1, 0, 1, 4, rows, full["stream_bank"], 0))
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    program.desc(km.write(0, 0, slots))
+
+    # An output layout right behind a stream of the same half must wait for
+    # its accumulates, which it then clears
+    program.desc(layout_word(o_layout, 1))
+    program.desc(km.stream(1, 0, 2, steps, rows, full["stream_bank"], 1))
+    program.desc(layout_word(o_layout, 1))
+    program.desc(km.stream(1, 1, 1, 6, rows, full["stream_bank"], 1))
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    program.desc(km.write(1, 0, slots))
+
+    # Wide W operand, stationary strides that put most PEs and outputs far
+    # beyond the layouts, and PEs partly out of bounds in every fill
+    wide_w = km.Layout("W", 3, 4, bank_vns // 4, 1)
+    narrow_i = km.Layout("I", 0, 4, 4, 1)
+    narrow_o = km.Layout("O", 2, 2, 8, 3)
+    layer = builder.layer(1, wide_w, narrow_i, narrow_o, 1, [], packet_words=256)
+    n_count = wide_w.f0 * wide_w.f1
+    far = [theta(4, 4, 0, 100, 70, 1), theta(4, 2, 0, 3, 120, 9), theta(2, 4, 0, n_count - 6, 3, 5),
+           theta(4, 3, 0, 7, 255, 120), theta(1, 4, 0, 1, 90, 255), theta(4, 4, 0, 0, 4, 1)]
+    for mapping in far:
+        program.desc(km.mapping(mapping["gr"], mapping["gc"], mapping["r0"], mapping["c0"], mapping["sr"],
+                                mapping["sc"], 1, layer["stat_bank"]))
+        program.desc(km.stream(1, 0, 1, 16, rows, layer["stream_bank"], 1),
+                     km.stream(1, 13, 250, 3, rows, layer["stream_bank"], 1))
+    program.desc(layout_word(narrow_i), layout_word(narrow_i))
+    program.desc(km.write(1, 0, narrow_o.count))
+
+    # Back-to-back streams that hold for multi-row reads and bank collisions
+    # in the same steps, with a mapping filled behind each
+    mixed_w = km.Layout("W", 2, 3, 5, 3)
+    mixed_i = km.Layout("I", 4, 2, 6, 3)
+    mixed_o = km.Layout("O", 3, 3, 4, 3)
+    layer = builder.layer(1, mixed_w, mixed_i, mixed_o, 0, [])
+    for _ in range(4):
+        mapping, (m0, sm, t) = heavy_stream(rng, sizes, mixed_w, mixed_i, mixed_o, 1)
+        program.desc(km.mapping(mapping["gr"], mapping["gc"], mapping["r0"], mapping["c0"], mapping["sr"],
+                                mapping["sc"], 1, layer["stat_bank"]))
+        program.desc(km.stream(1, m0, sm, t, rows, layer["stream_bank"], 0),
+                     km.stream(1, m0 + 1, sm, t, rows, layer["stream_bank"], 0))
+    builder.write_later(0, 0, mixed_o.count)
+
+    # Every PE row sends four outputs to one bank, so the array holds while
+    # the next swap travels down. Each mapping follows its stream at once and
+    # changes the row stride, so the next stream's output precompute lands
+    # while the walker still works on the last one.
+    swap_w = km.Layout("W", 1, 4, 4, 2)
+    swap_i = km.Layout("I", 1, 4, 8, 2)
+    swap_o = km.Layout("O", 0, 1, 32, 4)
+    layer = builder.layer(1, swap_w, swap_i, swap_o, 1, [])
+    bank = layer["stream_bank"]
+    for c0, sr, m0, sm, t in ((0, 4, 0, 1, 24), (1, 1, 2, 1, 20), (2, 3, 1, 1, 20), (3, 2, 0, 3, 9)):
+        program.desc(km.mapping(4, 1, c0 % 2, c0, sr, 0, 1, layer["stat_bank"]),
+                     km.stream(1, m0, sm, t, rows, bank, 1))
+    builder.write_later(1, 0, swap_o.count)
+    return builder.finish(swap_i).beats(), 0
+
+
 CASES = {
     "workload": (case_workload, 1),
     "layouts": (case_layouts, 11),
@@ -446,6 +558,7 @@ CASES = {
     "r8_two_layer": (case_r8_two_layer, 28),
     "illegal": (case_illegal, 31),
     "small": (case_small, 41),
+    "edges": (case_edges, 51),
     "random_1": (case_random, 101),
     "random_2": (case_random, 102),
 }

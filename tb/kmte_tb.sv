@@ -21,6 +21,9 @@ module kmte_tb;
   localparam int  IDLE_TIMEOUT   = 5000;
   localparam int  DRAIN_CYCLES   = 64;
   localparam int  IDLE_LAG       = 16;
+  localparam int  OWED_LAG       = 4;
+  localparam int  FALL_LAG       = 6;
+  localparam int  MAX_CASES      = 8;
   localparam int  RESET_ROUNDS   = IN_DEPTH + 2;
   localparam int  GAP_PERCENT    = 30;
   localparam int  READY_PERCENT  = 40;
@@ -89,10 +92,17 @@ module kmte_tb;
   bit          slow_egress    = 1'b0;
   bit          throughput_run = 1'b0;
 
+  string       case_list [MAX_CASES];
+  int          case_count     = 0;
+
   logic [256:0] ingress_beats [MAX_BEATS];
   logic [256:0] egress_beats  [MAX_BEATS];
   int           ingress_lines = 0;
   int           egress_lines  = 0;
+
+  // Egress beats owed once ingress beat i is in, and whether the case is free of errors
+  int           owed_after [MAX_BEATS];
+  bit           owed_known    = 1'b0;
 
   longint expect_beats_in  = -1;
   longint expect_beats_out = -1;
@@ -474,6 +484,28 @@ module kmte_tb;
      && last_in_cycle >= 0 && cycle - last_in_cycle > longint'(IDLE_LAG)) |-> !status_idle)
     else fail("status_idle high while results are still owed");
 
+  // An idle cluster starts no work of its own, so status_idle falls only shortly after an ingress beat
+  assert property (@(posedge clk) disable iff (!xcheck_on || !rst_n || !ready_seen)
+    $fell(status_idle) |-> (last_in_cycle >= 0 && cycle - last_in_cycle <= longint'(FALL_LAG)))
+    else fail($sformatf("status_idle fell %0d cycles after the last ingress beat", cycle - last_in_cycle));
+
+  // A Write that is inside owes its whole result packet, so status_idle stays low from a few cycles
+  // after its beat is accepted until the last beat of that packet has left
+  int in_sent_lag [OWED_LAG];
+
+  always @(posedge clk) begin
+    in_sent_lag[0] <= in_sent;
+    for (int i = 1; i < OWED_LAG; i++) begin
+      in_sent_lag[i] <= in_sent_lag[i - 1];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!xcheck_on || !rst_n || loop_program || !owed_known)
+    (in_program == program_id && in_sent_lag[OWED_LAG - 1] > 0 && in_sent_lag[OWED_LAG - 1] <= in_sent
+     && out_count < owed_after[in_sent_lag[OWED_LAG - 1] - 1]) |-> !status_idle)
+    else fail($sformatf("status_idle high with %0d of %0d owed egress beats received",
+                        out_count, owed_after[in_sent_lag[OWED_LAG - 1] - 1]));
+
   // ==========================================================================
   // Case files
   // ==========================================================================
@@ -552,9 +584,61 @@ module kmte_tb;
     $fclose(file);
   endtask
 
+  // Result packet k answers the k-th Write, which holds only in a case without errors
+  task automatic find_owed();
+    int ends [MAX_BEATS];
+    int packets;
+    int writes;
+    int left;
+    bit header;
+    logic [63:0] word;
+
+    packets = 0;
+    for (int i = 0; i < egress_lines; i++) begin
+      if (egress_beats[i][256]) begin
+        ends[packets] = i + 1;
+        packets = packets + 1;
+      end
+    end
+
+    writes = 0;
+    header = 1'b1;
+    left   = 0;
+    for (int i = 0; i < ingress_lines; i++) begin
+      if (header) begin
+        left = (ingress_beats[i][255:248] == PKT_CONFIG) ? int'(ingress_beats[i][7:0]) : 0;
+      end else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          word = ingress_beats[i][64*slot +: 64];
+          if (left > 0 && word[63:61] == OP_WRITE) begin
+            writes = writes + 1;
+          end
+          if (left > 0) begin
+            left = left - 1;
+          end
+        end
+      end
+      header = ingress_beats[i][256];
+      if (writes > packets) begin
+        fail($sformatf("case %s has more Writes than result packets", case_name));
+      end
+      owed_after[i] = (writes == 0) ? 0 : ends[writes - 1];
+    end
+    if (writes != packets) begin
+      fail($sformatf("case %s has %0d Writes and %0d result packets", case_name, writes, packets));
+    end
+  endtask
+
   task automatic load_case();
     string folder;
     folder = {"tests/cases/", case_name, "/"};
+    expect_beats_in  = -1;
+    expect_beats_out = -1;
+    expect_error     = -1;
+    expect_code      = -1;
+    expect_macs      = -1;
+    expect_rows      = -1;
+    owed_known       = 1'b0;
 
     read_expect({folder, "expect.txt"});
     read_beats({folder, "ingress.hex"}, 1'b0, ingress_lines);
@@ -568,6 +652,10 @@ module kmte_tb;
     end
     if (longint'(egress_lines) != expect_beats_out) begin
       fail($sformatf("egress.hex has %0d beats, expect.txt says %0d", egress_lines, expect_beats_out));
+    end
+    if (expect_code == 0) begin
+      find_owed();
+      owed_known = 1'b1;
     end
   endtask
 
@@ -652,6 +740,31 @@ module kmte_tb;
     if (rate < MIN_THROUGHPUT) begin
       fail($sformatf("macs_per_cycle %.2f below %.0f", rate, MIN_THROUGHPUT));
     end
+  endtask
+
+  // The cases plusarg names several cases separated by colons, played in turn
+  task automatic split_cases();
+    string list;
+    int    start;
+
+    case_count = 1;
+    case_list[0] = case_name;
+    if (!$value$plusargs("cases=%s", list)) begin
+      return;
+    end
+    case_count = 0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        if (case_count >= MAX_CASES) begin
+          fail($sformatf("more than %0d cases", MAX_CASES));
+        end
+        case_list[case_count] = list.substr(start, i - 1);
+        case_count = case_count + 1;
+        start = i + 1;
+      end
+    end
+    case_name = case_list[0];
   endtask
 
   // ==========================================================================
@@ -750,6 +863,7 @@ module kmte_tb;
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    split_cases();
 
     // seeds
     seed = 1;
@@ -775,6 +889,21 @@ module kmte_tb;
     if (test_name == "reset") begin
       reset_rounds();
     end else begin
+      finish_program();
+    end
+
+    // further cases, each after a short reset
+    for (int index = 1; index < case_count; index++) begin
+      case_name = case_list[index];
+      $display("case %s after %0d cycles", case_name, cycle);
+      set_reset(1'b0);
+      load_case();
+      repeat (2 + control_draw(4)) begin
+        @(negedge clk);
+      end
+      start_program(1'b0, 1'b1);
+      set_reset(1'b1);
+      wait_ready();
       finish_program();
     end
 
