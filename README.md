@@ -74,4 +74,4 @@ it can be a link to a larger disk.
 
 ## Open items
 
-Open items stand in signoff/pending and tb/pending with their figures.
+Open items stand in signoff/pending with their figures.
