@@ -13,7 +13,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits with errors and mode changes, and
 budgets across boundaries and corners. Each finding below was shown with its
 failing case, and the plan was changed for each. The last column names the
-bench run (``+test=NAME`` of tb/kmte_tb.sv) or the flow run that covers it.
+bench run (``+test=NAME`` of tb/kmte_tb.sv, with the case it plays where one run plays several) or the flow run that covers it.
 
 The findings of the first review are listed in the table below.
 
@@ -55,12 +55,12 @@ The findings of the first review are listed in the table below.
      - serious
      - The reference's ExecuteMapping case study 2 with streaming (0, 2, 4) sends two sums of one PE row to one bank in one cycle.
      - The sequencer finds the collision from the descriptors and sends the second sum one cycle later, holding the array.
-     - ``+test=r6_collision``, with an assertion that no bank takes two sums in a cycle
+     - ``+test=edges`` (case r6_collision), with an assertion that no bank takes two sums in a cycle
    * - R7
      - serious
      - The reference's ExecuteStreaming case study with order 101, M_L0 = 2 and J_L1 = 2: step 1 needs VNs in two rows of a single-port bank, and columns 1 and 3 get the wrong VN.
      - The sequencer reads every VN row that a step needs and advances the array once every column head holds its byte.
-     - ``+test=r7_multirow``
+     - ``+test=edges`` (case r7_multirow)
    * - R8
      - serious
      - A first-pass flag that a program forgets to set adds layer B's sums onto layer A's leftovers (507 instead of 7).
