@@ -5,6 +5,8 @@
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
+include $(ROOT)/tools/sim.mk
+
 .PHONY: test model-check cases-check function-tile function-cluster
 
 # ----------------------------------------------------------------------------
@@ -13,11 +15,12 @@ PYTHON  ?= python3
 model-check:
 	$(PYTHON) $(ROOT)/model/test_model.py
 
-# The committed cases must be exactly what the generator writes today.
+# The committed cases must be exactly what the generator writes today. The
+# fault patches beside them are written by hand.
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) $(ROOT)/model/gen_cases.py --out $(BUILD)/cases
-	diff -r $(ROOT)/tests/cases $(BUILD)/cases
+	diff -r -x faults $(ROOT)/tests/cases $(BUILD)/cases
 
 # ----------------------------------------------------------------------------
 # Testbench, mutants and lock, through the sign-off command
@@ -31,4 +34,4 @@ function-cluster:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: model-check cases-check function-tile function-cluster ci-flow early
+test: model-check cases-check reset-four-state function-tile function-cluster ci-flow early

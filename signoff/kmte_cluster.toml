@@ -60,3 +60,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch   = "tests/cases/faults/status_code_unreset.patch"
+command = "make reset-four-state"
+says    = "unknown control output"
