@@ -49,12 +49,15 @@ simulation and equivalence, with their versions, are listed in
 | `make ci-flow` | The tile through global placement with its design, equivalence and floorplan checks |
 | `make early` | The sign-off command's early check of both placed levels |
 | `make pictures` | The layout pictures in doc/pictures |
+| `make reset-four-state` | The testbench's reset run in four-state simulation |
 | `python3 model/test_model.py` | Checks of the reference model |
 | `python3 model/gen_cases.py` | Writes tests/cases from the model |
 
-`make test` runs the model checks, `signoff run --only lock,design,bench,mutants`
-at both levels, `make ci-flow` and `make early`. build/ holds every output;
-it can be a link to a larger disk.
+`make test` runs the model checks, holds tests/cases to the generator, runs
+the four-state reset simulation (`make reset-four-state`), the sign-off
+command with `--only lock,design,bench,mutants` at both levels, `make ci-flow`
+and `make early`. From a clean checkout it takes about 25 minutes on 15 cores.
+build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
 
