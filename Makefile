@@ -10,6 +10,7 @@ include $(ROOT)/verify.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
+        tile-cts tile-grt tile-route tile-final \
         cluster-synth cluster-floorplan cluster-place cluster-def early pictures clean
 
 all: place
@@ -55,6 +56,29 @@ tile-place-inputs: tile-floorplan
 
 tile-place: tile-place-inputs
 	$(call orfs,kmte_tile,$(PNR_THREADS),place)
+
+tile-cts: tile-place
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/cts, \
+	  $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl, \
+	  $(TILE_RESULTS)/4_1_cts.odb)
+	$(call orfs,kmte_tile,$(PNR_THREADS),cts)
+
+# Global routing alone, to judge congestion and timing before detailed routing
+tile-grt: tile-cts
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/grt, \
+	  $(COMMON_FLOW)/stage_figures.tcl, \
+	  $(TILE_RESULTS)/5_1_grt.odb)
+	$(call orfs,kmte_tile,$(PNR_THREADS),grt)
+
+tile-route: tile-grt
+	$(call orfs,kmte_tile,$(PNR_THREADS),route)
+
+# Fill, final report and GDS
+tile-final: tile-route
+	$(call content_guard,$(BUILD)/kmte_tile/stamps/final, \
+	  $(COMMON_FLOW)/final_figures.tcl $(COMMON_FLOW)/stage_figures.tcl, \
+	  $(BUILD)/kmte_tile/orfs/logs/asap7/kmte_tile/base/6_report.log)
+	$(call orfs,kmte_tile,$(PNR_THREADS),finish)
 
 # Placed tile as DEF, for the open tools and the sign-off command
 tile-def: tile-place

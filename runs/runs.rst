@@ -18,8 +18,12 @@ standard cells without macros or tiles. Runs 1 to 3 and 7 give the area after
 synthesis and the later runs the area as placed. Cluster runs use the views of
 the tile run named in the record.
 
-No run has reached global routing, so no run has a figure for overflow or DRC
-markers. Run 13 is the only one with a clock tree.
+From run 18 on, the tile is timed with its clock tree propagated, on the
+parasitics of the stage reached: placement estimates after the tree, global
+routes after global routing, and extraction by the platform's rules, read at
+both corners, after detailed routing. Area and cells then leave out taps and
+fill. Overflow is that of the last global route, and DRC counts the router's
+markers after detailed routing. Run 13 was a trial of the tree alone.
 
 2 Runs
 ======
@@ -332,6 +336,116 @@ were made on the committed RTL.
      - not run
      - not taken
      - not taken
+   * - 18
+     - tile
+     - clock tree, repaired (memory clocks on copies of the nearest leaf)
+     - +5.7
+     - 0
+     - +30.0 / +19.1
+     - not run
+     - not run
+     - 5,820
+     - not taken
+   * - 19
+     - tile
+     - global route (memory clocks sized to the mean latency)
+     - +14.3
+     - 0
+     - +27.5 / +20.0
+     - 0
+     - not run
+     - 5,850
+     - 38,002
+   * - 20
+     - tile
+     - detailed route of run 19
+     - +20.8
+     - 0
+     - +27.8 / +16.2
+     - 0
+     - 2
+     - 5,850
+     - 38,002
+   * - 21
+     - tile
+     - routed, GDS written (memory stacks parted)
+     - +21.1
+     - 0
+     - +39.4 / +15.5
+     - 0
+     - 0
+     - 5,866
+     - 38,014
+   * - timing 1
+     - tile
+     - sign-off timing checks on run 21: FAIL (shift hold and port buffer of scan_en)
+     - +27.2
+     - 0
+     - -48.4 (worst)
+     - not run
+     - not run
+     - 5,866
+     - 38,014
+   * - 22
+     - tile
+     - global route (scan_en freed with its setup)
+     - +9.6
+     - 0
+     - +41.5 / +20.0
+     - 0
+     - not run
+     - 5,918
+     - 38,677
+   * - 23
+     - tile
+     - routed, GDS written (scan_en buffered and hold-repaired)
+     - +17.7
+     - 0
+     - +36.7 / +15.3
+     - 0
+     - 0
+     - 5,860
+     - 37,909
+   * - timing 2
+     - tile
+     - sign-off timing checks on run 23: PARTIAL, all timing checks pass
+     - +23.5
+     - 0
+     - +35.5 / +15.4
+     - not run
+     - not run
+     - 5,860
+     - 37,909
+   * - 24
+     - tile
+     - global placement, ci-flow pass
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - H
+     - cluster
+     - placed, on tile views of the parted stacks
+     - -9.9
+     - -9.9
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - not taken
+   * - early 4
+     - tile, cluster
+     - early checks on the placed tile of runs 21 to 23 and on run H: PARTIAL at both levels (``make early``)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - not taken
 
 3 Records
 =========
@@ -344,4 +458,5 @@ Record                         Runs
 ``tile_first_placement.rst``   3, sizing of the tile core
 ``cluster_scan_enable.rst``    B to E, F and G, scan_en in the functional mode
 ``early_checks.rst``           early 1 and 2, the early sign-off check
+``tile_route.rst``             18 to 23, timing 1 and 2, tile tree and routing
 =============================  ==============================================

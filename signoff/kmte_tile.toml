@@ -7,7 +7,7 @@ design  = "designs/kmte_tile.json"
 
 [files]
 synth = "build/kmte_tile/orfs/results/asap7/kmte_tile/base/1_2_yosys.v"
-def   = "build/kmte_tile/placed.def"
+def   = "build/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.def"
 gds   = "build/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

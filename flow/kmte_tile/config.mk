@@ -61,9 +61,19 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The tile keeps 40 ps of the cluster's 100 ps skew budget.
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
 # Port budgets count from the built tree, so setup repair waits for the
 # constraints to be read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/stage_figures.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_figures.tcl

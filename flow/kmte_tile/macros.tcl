@@ -37,6 +37,12 @@ proc macro_size {name} {
 # The kit's memories have every signal pin on their west edge (M4), so R0
 # faces the pins west and MY faces them east.
 
+# The lowest pin of a memory (rd_out[0]) lies 48 nm above its bottom edge, too
+# close to the obstruction of a memory stacked right under it for the router.
+# The banks of a stack are therefore parted by the two row halos of 0.54 um,
+# which leaves no row between them.
+set stack_gap 1.08
+
 # ----------------------------------------------------------------------------
 # Streaming banks, west edge, pins east to the column heads
 # ----------------------------------------------------------------------------
@@ -44,7 +50,7 @@ set y $core_bottom
 foreach name $streaming {
   lassign [macro_size $name] width height
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $stack_gap}]
 }
 
 # ----------------------------------------------------------------------------
@@ -54,7 +60,7 @@ set y $core_bottom
 foreach name $stationary {
   lassign [macro_size $name] width height
   place_macro -macro_name $name -location [list [expr {$core_right - $width}] $y] -orientation R0
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $stack_gap}]
 }
 
 # ----------------------------------------------------------------------------
