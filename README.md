@@ -13,7 +13,9 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 ![Placed cluster](doc/pictures/kmte_cluster.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full sign-off run are not done yet.
+size, and the tile is routed to GDS with timing met and no router markers.
+The cluster's clock tree and routing, flat timing and a full sign-off run at
+both levels are not done yet.
 
 ## Targets and results
 
@@ -26,12 +28,14 @@ measured result and the run that gave it.
 | Tile cells after synthesis | 25,000 planned, 50,000 ceiling | 31,531 | runs/runs.rst, run 16, commit 6a6d916 |
 | Top cells after synthesis | 14,000 planned, 28,000 ceiling | 18,141 | runs/runs.rst, run G, commit 6a6d916 |
 | Tile setup at placement, SS, 5% OCV, ideal clock | WNS at least -47 ps | +29.0 ps | runs/runs.rst, run 16 |
-| Cluster setup at placement, same conditions | WNS at least -47 ps | -5.5 ps | runs/runs.rst, run G |
+| Cluster setup at placement, same conditions | WNS at least -47 ps | -9.9 ps | runs/runs.rst, run H |
+| Tile setup and hold, routed and extracted | no negative slack | setup +23.5 ps, hold +15.4 ps | runs/tile_route.rst, sign-off timing on run 23 |
+| Tile routing | no router markers, no overflow | 0 markers, 0 overflow | runs/runs.rst, run 23 |
 | Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles together | RTL assertions in every bench run |
 | Row sums to bank | at most 6 cycles | 3 cycles, one more per collision pass | RTL assertion in every bench run |
 | Tile utilization | 54% | 54.2% at placement | runs/runs.rst, run 16 |
 | SLVT cells | at most 28% per level | 8.9% tile, about 5% top | runs/tile_first_placement.rst |
-| Insertion delay, skew | 595 ps, 100 ps | not measured yet | |
+| Insertion delay, skew | 595 ps, 100 ps across the cluster | tile alone: 254 ps, 26.5 ps; cluster not measured yet | runs/tile_route.rst, run 23 |
 | Static IR drop | 0.5% tile, 2.5% top | not measured yet | |
 
 ## Use
@@ -46,6 +50,7 @@ simulation and equivalence, with their versions, are listed in
 |---|---|
 | `make test` | The checks of continuous integration (below) |
 | `make tile-place`, `make cluster-place` | Synthesis, floorplan and placement of one level |
+| `make tile-final` | The tile through clock tree, routing and GDS (`tile-cts`, `tile-grt`, `tile-route` on the way) |
 | `make ci-flow` | The tile through global placement with its design, equivalence and floorplan checks |
 | `make early` | The sign-off command's early check of both placed levels |
 | `make pictures` | The layout pictures in doc/pictures |
