@@ -506,15 +506,35 @@ module kmte_cluster
   // Checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_west === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The pin carries in cycle 1 what the issue register held in cycle 0,
   // so every tile's port register holds it in cycle 2
   for (genvar tile = 0; tile < TILES; tile++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset_west !== 1'b1)
+    assert property (@(posedge clk) disable iff (reset_west !== 1'b1 || !checks_armed)
                      $past(issue_valid) |-> tile_desc_valid[tile] && (tile_desc_data[tile] == $past(issue_data)))
       else $error("kmte_cluster: descriptor not at tile %0d port register two cycles after issue", tile);
 
-    assert property (@(posedge clk) disable iff (reset_west !== 1'b1) tile_desc_valid[tile] |-> $past(issue_valid))
+    assert property (@(posedge clk) disable iff (reset_west !== 1'b1 || !checks_armed) tile_desc_valid[tile] |-> $past(issue_valid))
       else $error("kmte_cluster: tile %0d offered a descriptor that was not issued", tile);
   end
+`endif
 
 endmodule

@@ -80,16 +80,36 @@ module kmte_desc_port
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    (layout_start | stream_start) |-> stream_idle)
     else $error("descriptor reached a busy stream engine");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    map_start |-> map_idle)
     else $error("ExecuteMapping reached a busy mapping engine");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    write_start |-> drain_idle)
     else $error("Write reached a busy drain engine");
+`endif
 
 endmodule

@@ -238,13 +238,33 @@ module kmte_egress
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (credit_count != '0))
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push |-> (credit_count != '0))
     else $error("kmte_egress: beat queued without an egress credit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_credit_seen |-> (credit_count != '1) | push)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) out_credit_seen |-> (credit_count != '1) | push)
     else $error("kmte_egress: egress credit counter overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> write_space)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) write_valid |-> write_space)
     else $error("kmte_egress: Write descriptor with the result queue full");
+`endif
 
 endmodule

@@ -157,10 +157,30 @@ module kmte_ingress
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_valid |-> !(|(entry_full & write_select)))
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) port_valid |-> !(|(entry_full & write_select)))
     else $error("kmte_ingress: beat arrived with the packet buffer full");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) head_pop |-> head_valid)
     else $error("kmte_ingress: pop of an empty packet buffer");
+`endif
 
 endmodule

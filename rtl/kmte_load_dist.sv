@@ -110,7 +110,27 @@ module kmte_load_dist
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (beat_mask != '0))
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) send |-> (beat_mask != '0))
     else $error("kmte_load_dist: load beat with an empty tile mask");
+`endif
 
 endmodule

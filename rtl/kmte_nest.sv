@@ -206,6 +206,24 @@ module kmte_nest
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [ROWS-1:0] row_fill;
   logic [ROWS-1:0] swap_pending;
 
@@ -221,7 +239,7 @@ module kmte_nest
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(done))
         else $error("kmte_nest: two PE rows finish in one cycle");
       assert (!(head_valid && hold))

@@ -84,8 +84,26 @@ module kmte_sbuf
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && rd_en && wr_en) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && rd_en && wr_en) begin
       assert (rd_bank != wr_bank)
         else $error("kmte_sbuf: read and write on bank %0d in one cycle", rd_bank);
     end

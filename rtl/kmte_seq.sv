@@ -1779,6 +1779,24 @@ module kmte_seq
   // Checks
   // ==========================================================================
 `ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [2:0] event_age;
   logic       pass_clash;
 
@@ -1806,20 +1824,20 @@ module kmte_seq
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    event_c_valid |-> first_route[12])
     else $error("no switch setting routes the groups of an event");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    (take && pass_count != event_now.last_pass) |-> next_route[12])
     else $error("no switch setting routes the groups of pass %0d", pass_count + 2'd1);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    take |-> !pass_clash)
     else $error("two sums sent to one bank in one pass");
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                      !(acc_valid[bank] & clr_valid[bank]))
       else $error("bank %0d input received an accumulate and a clear together", bank);
   end
@@ -1827,11 +1845,11 @@ module kmte_seq
   // Pass k of a row leaves the array k cycles after the row finished and
   // reaches the bank inputs 3 cycles later, so a row with four passes still
   // lands within 6 cycles.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    row_valid |-> event_ready)
     else $error("row finished before its output addresses were ready");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    take |-> event_age == 3'(pass_count))
     else $error("row sums did not reach the bank inputs within 6 cycles");
 `endif

@@ -323,19 +323,39 @@ module kmte_station
     issue_engine[ENG_MAP]    = (issue_data[63:61] == OP_MAP);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_valid |-> |($past(ready_seen) & issue_engine))
+`ifndef SYNTHESIS
+  // Checks start after six cycles of reset in a row. The reset pipeline holds
+  // random values at power-up for fewer cycles than that.
+  logic [2:0] reset_run    = 3'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      if (reset_run != 3'd6) begin
+        reset_run <= reset_run + 3'd1;
+      end
+    end else begin
+      reset_run <= 3'd0;
+    end
+    if (reset_run == 3'd6) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) issue_valid |-> |($past(ready_seen) & issue_engine))
     else $error("kmte_station: descriptor offered while the tile engine was seen not ready");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) backlog <= BACKLOG_WIDTH'(24))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) backlog <= BACKLOG_WIDTH'(24))
     else $error("kmte_station: tile load backlog beyond its skid");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_header |-> !header_full)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take_header |-> !header_full)
     else $error("kmte_station: load header arrived with the header register full");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_data |-> !entry_full)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) take_data |-> !entry_full)
     else $error("kmte_station: load beat arrived with the entry full");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dr_valid |-> !gather_closed & (gather_count < 3'd4))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) dr_valid |-> !gather_closed & (gather_count < 3'd4))
     else $error("kmte_station: drain beat arrived with no free entry");
+`endif
 
 endmodule
