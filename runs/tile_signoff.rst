@@ -1,0 +1,71 @@
+.. ============================================================================
+.. tile_signoff.rst : first full sign-off run of the tile
+.. ============================================================================
+
+=========================
+Tile sign-off, first run
+=========================
+
+1 Run
+=====
+
+The sign-off command was run in full on the routed tile of run 23
+(``signoff run signoff/kmte_tile.toml --record``, output folder
+``build/signoff/kmte_tile.record``). Its figures stand in runs/signoff.csv.
+The verdict was SIGNOFF FAIL on one check, ir, with the tile's mutant bar on
+the list of open items. Every other check passed, as the lines below show.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4     PASS  slack        36 of 36
+   PASS  grid         7 of 7     PASS  corners      11 of 11
+   PASS  structure    7 of 7     PASS  clocks       10 of 10
+   PASS  macros       11 of 11   PASS  electrical   13 of 13
+   PASS  crossings    4 of 4     PASS  sdc          20 of 20
+   PASS  bench        14 of 14   PASS  constrained  19 of 19
+   PASS  coverage     3 of 3     PASS  exceptions   3 of 3
+   PASS  gatesim      22 of 22   PASS  routing      6 of 6
+   PASS  equiv        6 of 6     PASS  lvs          7 of 7
+   PASS  rtl          7 of 7     PASS  drc          3 of 3
+   PASS  power        3 of 3     OPEN  mutants      1 of 2
+   FAIL  ir           0 of 2
+         fail drop/VDD: 1.1924 % (at most 0.5), 8.35 mV at g_bank[2].u_obank.u_sram.u_macro
+         fail drop/VSS: 1.159 % (at most 0.5), 8.11 mV at g_bank[0].u_obank.u_sram.u_macro
+
+The main figures are listed in the table below.
+
+======================= ===================
+Figure                  Value
+======================= ===================
+Setup slack             +23.5 ps
+Hold slack              +15.4 ps
+Power                   78.6 mW
+Core area               14,894 um2
+Cell area               5,860 um2
+Wire length             181,300 um
+Synthesized cells       31,523
+======================= ===================
+
+2 Causes and fixes before this run
+==================================
+
+An earlier full run (``build/signoff/kmte_tile.full``) failed three more
+checks. Gate simulation failed every run at time 0, because RTL assertions of
+the top judged the random power-up state of the reset pipeline. The
+assertions are now armed after six cycles of reset in a row, and gate
+simulation passes from three random starts and from all ones. The structure
+check listed 24 unread inputs: descriptor bits 22 to 0, which no opcode uses
+in the tile, and ``scan_mode``. They stand under ``[[allow]]`` with that
+reason. The record check asked for runs/signoff.csv, which this run wrote.
+That run also left the memories out of the power, so its drop read 0.87%.
+With the specification's 3 mW and 4 mW per memory it reads 1.19%.
+
+3 Open
+======
+
+The static drop is more than twice the tile's 0.5% share. The worst points
+sit at the output-bank memories on the south edge, the farthest point from
+the supply pins on the north half of M6. The grid has to be made denser there,
+or fed from more pins. The five surviving mutants are explained in
+signoff/pending. The memories' timing and power are estimates, because the
+kit gives them a typical view only.
