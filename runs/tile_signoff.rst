@@ -64,8 +64,8 @@ With the specification's 3 mW and 4 mW per memory it reads 1.19%.
 ======
 
 The static drop is more than twice the tile's 0.5% share. The worst points
-sit at the output-bank memories on the south edge, the farthest point from
-the supply pins on the north half of M6. The grid has to be made denser there,
-or fed from more pins. The five surviving mutants are explained in
+sit at the output-bank memories on the south edge, where 16 mW of memory
+power meets the M5 and M6 straps alone. The grid has to be made denser
+there, or fed from more pins. The five surviving mutants are explained in
 signoff/pending. The memories' timing and power are estimates, because the
 kit gives them a typical view only.
