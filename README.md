@@ -13,9 +13,9 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 ![Placed cluster](doc/pictures/kmte_cluster.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full
-size, and the tile is routed to GDS with timing met and no router markers.
-The cluster's clock tree and routing, flat timing and a full sign-off run at
-both levels are not done yet.
+size. The tile is routed to GDS, and its full sign-off run passes every check
+but the static IR drop (runs/tile_signoff.rst). The cluster's clock tree and
+routing, flat timing and the cluster's full sign-off run are not done yet.
 
 ## Targets and results
 
@@ -29,14 +29,15 @@ measured result and the run that gave it.
 | Top cells after synthesis | 14,000 planned, 28,000 ceiling | 18,141 | runs/runs.rst, run G, commit 6a6d916 |
 | Tile setup at placement, SS, 5% OCV, ideal clock | WNS at least -47 ps | +29.0 ps | runs/runs.rst, run 16 |
 | Cluster setup at placement, same conditions | WNS at least -47 ps | -9.9 ps | runs/runs.rst, run H |
-| Tile setup and hold, routed and extracted | no negative slack | setup +23.5 ps, hold +15.4 ps | runs/tile_route.rst, sign-off timing on run 23 |
+| Tile setup and hold, routed and extracted | no negative slack | setup +23.5 ps, hold +15.4 ps | runs/tile_signoff.rst, full sign-off of run 23 |
 | Tile routing | no router markers, no overflow | 0 markers, 0 overflow | runs/runs.rst, run 23 |
 | Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles together | RTL assertions in every bench run |
 | Row sums to bank | at most 6 cycles | 3 cycles, one more per collision pass | RTL assertion in every bench run |
 | Tile utilization | 54% | 54.2% at placement | runs/runs.rst, run 16 |
 | SLVT cells | at most 28% per level | 8.9% tile, about 5% top | runs/tile_first_placement.rst |
 | Insertion delay, skew | 595 ps, 100 ps across the cluster | tile alone: 254 ps, 26.5 ps; cluster not measured yet | runs/tile_route.rst, run 23 |
-| Static IR drop | 0.5% tile, 2.5% top | not measured yet | |
+| Static IR drop | 0.5% tile, 2.5% top | tile 1.19% (open), top not measured yet | runs/tile_signoff.rst |
+| Tile power, sustained workload | estimate behind the IR split | 78.6 mW, an estimate (typical-only memory views) | runs/tile_signoff.rst |
 
 ## Use
 
