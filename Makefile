@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/verify.mk
+include $(ROOT)/scripts/scan.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
