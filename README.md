@@ -56,6 +56,7 @@ simulation and equivalence, with their versions, are listed in
 | `make early` | The sign-off command's early check of both placed levels |
 | `make pictures` | The layout pictures in doc/pictures |
 | `make reset-four-state` | The testbench's reset run in four-state simulation |
+| `make scan-shift` | A flush of every scan chain of both placed levels |
 | `python3 model/test_model.py` | Checks of the reference model |
 | `python3 model/gen_cases.py` | Writes tests/cases from the model |
 
