@@ -26,10 +26,10 @@ cases-check:
 # Testbench, mutants and lock, through the sign-off command
 # ----------------------------------------------------------------------------
 function-tile:
-	$(SIGNOFF) run signoff/kmte_tile.toml --only lock,design,bench,mutants --out build/signoff/kmte_tile.function
+	$(SIGNOFF) run signoff/kmte_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/kmte_tile.function
 
 function-cluster:
-	$(SIGNOFF) run signoff/kmte_cluster.toml --only lock,design,bench,mutants --out build/signoff/kmte_cluster.function
+	$(SIGNOFF) run signoff/kmte_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/kmte_cluster.function
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -35,6 +35,7 @@ measured result and the run that gave it.
 | Row sums to bank | at most 6 cycles | 3 cycles, one more per collision pass | RTL assertion in every bench run |
 | Tile utilization | 54% | 54.2% at placement | runs/runs.rst, run 16 |
 | SLVT cells | at most 28% per level | 8.9% tile, about 5% top | runs/tile_first_placement.rst |
+| RTL coverage by the testbench | 90% of lines and branches | tile 98.9% / 97.5%, cluster 98.1% / 96.4% | runs/tile_signoff.rst, sign-off coverage check of the cluster |
 | Insertion delay, skew | 595 ps, 100 ps across the cluster | tile alone: 254 ps, 26.5 ps; cluster not measured yet | runs/tile_route.rst, run 23 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 1.19% (open), top not measured yet | runs/tile_signoff.rst |
 | Tile power, sustained workload | estimate behind the IR split | 78.6 mW, an estimate (typical-only memory views) | runs/tile_signoff.rst |
@@ -62,8 +63,8 @@ simulation and equivalence, with their versions, are listed in
 
 `make test` runs the model checks, holds tests/cases to the generator, runs
 the four-state reset simulation (`make reset-four-state`), the sign-off
-command with `--only lock,design,bench,mutants` at both levels, `make ci-flow`
-and `make early`. From a clean checkout it takes about 25 minutes on 15 cores.
+command with `--only lock,design,bench,coverage,mutants` at both levels, `make ci-flow`
+and `make early`. From a clean checkout it takes about 30 minutes on 15 cores.
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
