@@ -75,7 +75,7 @@ The findings of the first review are listed in the table below.
      - serious
      - The macros alone draw 2.7 W/mm2. At 3.5 to 4 W/mm2 with the stock grid, the top's share of the 3% drop limit is used up.
      - The split is 0.5% for the tile and 2.5% for the top, and the top mesh is sized for 4 W/mm2 over the tiles.
-     - Sign-off ir at each level (not run yet)
+     - Sign-off ir at each level: the tile reads 1.19% against 0.5% and is open (runs/tile_signoff.rst); the cluster is not run yet
    * - m1
      - minor
      - A scan enable registered at the tile pin captures on the first shift edge.
