@@ -446,6 +446,26 @@ were made on the committed RTL.
      - not run
      - not taken
      - not taken
+   * - sign-off 1
+     - tile
+     - full sign-off run on run 23, extracted: FAIL on gatesim, structure and ir (runs/tile_signoff.rst)
+     - +23.5
+     - 0
+     - +15.4 (worst corner)
+     - 0
+     - 0
+     - 5,860
+     - 31,523 synthesized
+   * - sign-off 2
+     - tile
+     - full sign-off run on run 23 with --record: FAIL on ir only (1.19%), mutants open (runs/tile_signoff.rst)
+     - +23.5
+     - 0
+     - +15.4 (worst corner)
+     - 0
+     - 0
+     - 5,860
+     - 31,523 synthesized
 
 3 Records
 =========
@@ -459,4 +479,5 @@ Record                         Runs
 ``cluster_scan_enable.rst``    B to E, F and G, scan_en in the functional mode
 ``early_checks.rst``           early 1 and 2, the early sign-off check
 ``tile_route.rst``             18 to 23, timing 1 and 2, tile tree and routing
+``tile_signoff.rst``           sign-off 1 and 2, first full sign-off of the tile
 =============================  ==============================================
