@@ -311,7 +311,7 @@ model/budget.py, which times the program with the costs measured on the RTL.
 Item                             Cycles or beats per chunk
 ================================ ===========================================
 Main streams                     4 x 299 cycles (288 reads, setup, hand-off)
-Leftover streams                 5 x 44 cycles, shared by two chunks
+Leftover streams                 5 x 44 cycles, each serving two chunks
 Loads                            397 words per tile, behind the streams
 Drain                            252 beats per tile, beside the next chunk
 Egress                           505 beats of 256 bits

@@ -57,7 +57,7 @@ module kmte_nest
   // Element tags
   // ---------------------------------------------------------------------------
 
-  // Tags are shared by the four columns, because every column advances on the
+  // Tags are common to the four columns, because every column advances on the
   // same head_valid. Each row register holds the operand select already
   // decoded, so the multiplier sees only local flops. The product stage of
   // row r uses the tags of row r+1, which load on the same edge.
