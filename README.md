@@ -64,7 +64,7 @@ simulation and equivalence, with their versions, are listed in
 `make test` runs the model checks, holds tests/cases to the generator, runs
 the four-state reset simulation (`make reset-four-state`), the sign-off
 command with `--only lock,design,bench,coverage,mutants` at both levels, `make ci-flow`
-and `make early`. From a clean checkout it takes about 30 minutes on 15 cores.
+and `make early`. From a clean checkout it takes about 25 minutes on 15 cores.
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
