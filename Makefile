@@ -8,11 +8,13 @@ BUILD := $(ROOT)/build
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/verify.mk
 include $(ROOT)/scripts/scan.mk
+include $(ROOT)/scripts/targets.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
         tile-cts tile-grt tile-route tile-final \
-        cluster-synth cluster-floorplan cluster-place cluster-def early pictures clean
+        cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route \
+        cluster-final cluster-def bump-sources early pictures clean
 
 all: place
 
@@ -86,12 +88,17 @@ tile-def: tile-place
 	$(call PNR_RUN,$(ROOT)/scripts/write_def.tcl, \
 	  DATABASE=$(TILE_RESULTS)/3_place.odb DEF_FILE=$(BUILD)/kmte_tile/placed.def)
 
-# Views of the placed tile, one layout session per corner
-TILE_VIEWS := $(BUILD)/kmte_tile/abstract
+# Views of the tile, one layout session per corner. The cluster is built
+# against the routed tile, with its extracted wires and its tree. The checks
+# of make test stop at placement, and use the placed tile's views instead.
+TILE_VIEWS      := $(BUILD)/kmte_tile/abstract
+TILE_VIEW_STAGE ?= $(if $(filter test early,$(MAKECMDGOALS)),place,final)
+TILE_VIEW_DB    := $(TILE_RESULTS)/$(if $(filter place,$(TILE_VIEW_STAGE)),3_place,6_final).odb
+TILE_VIEW_SPEF  := $(if $(filter place,$(TILE_VIEW_STAGE)),,$(TILE_RESULTS)/6_final.spef)
 
-tile-abstract: tile-place
+tile-abstract: tile-$(TILE_VIEW_STAGE)
 	$(call content_guard,$(BUILD)/kmte_tile/stamps/abstract, \
-	  $(TILE_RESULTS)/3_place.odb $(ROOT)/constraints/kmte_tile.sdc $(COMMON_FLOW)/abstract.tcl, \
+	  $(TILE_VIEW_DB) $(TILE_VIEW_SPEF) $(ROOT)/constraints/kmte_tile.sdc $(COMMON_FLOW)/abstract.tcl, \
 	  $(TILE_VIEWS)/kmte_tile_typical.lib)
 	@if [ ! -f $(TILE_VIEWS)/kmte_tile_typical.lib ]; then \
 	  mkdir -p $(TILE_VIEWS); \
@@ -103,7 +110,7 @@ tile-abstract: tile-place
 	      typical) libs="$(TYPICAL_LIBS)";; \
 	    esac; \
 	    $(call PNR_RUN,$(COMMON_FLOW)/abstract.tcl, \
-	      DATABASE=$(TILE_RESULTS)/3_place.odb SDC_FILE=$(TILE_VIEWS)/kmte_tile.abstract.sdc \
+	      DATABASE=$(TILE_VIEW_DB) SPEF_FILE=$(TILE_VIEW_SPEF) SDC_FILE=$(TILE_VIEWS)/kmte_tile.abstract.sdc \
 	      CORNER_NAME=$$corner LIB_FILES="$$libs $(TILE_MACRO_LIBS)" ABSTRACT_DIR=$(TILE_VIEWS)) \
 	      > $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  done; \
@@ -131,6 +138,33 @@ cluster-place: cluster-floorplan
 	  $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
 	  $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),place)
+
+cluster-cts: cluster-place
+	$(call content_guard,$(BUILD)/kmte_cluster/stamps/cts, \
+	  $(CLUSTER_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl, \
+	  $(CLUSTER_RESULTS)/4_1_cts.odb)
+	$(call orfs,kmte_cluster,$(PNR_THREADS),cts)
+
+cluster-grt: cluster-cts
+	$(call content_guard,$(BUILD)/kmte_cluster/stamps/grt, \
+	  $(COMMON_FLOW)/stage_figures.tcl, \
+	  $(CLUSTER_RESULTS)/5_1_grt.odb)
+	$(call orfs,kmte_cluster,$(PNR_THREADS),grt)
+
+cluster-route: cluster-grt
+	$(call orfs,kmte_cluster,$(PNR_THREADS),route)
+
+cluster-final: cluster-route
+	$(call content_guard,$(BUILD)/kmte_cluster/stamps/final, \
+	  $(CLUSTER_FLOW)/final_rc.tcl $(COMMON_FLOW)/final_figures.tcl $(COMMON_FLOW)/stage_figures.tcl, \
+	  $(BUILD)/kmte_cluster/orfs/logs/asap7/kmte_cluster/base/6_report.log)
+	$(call orfs,kmte_cluster,$(PNR_THREADS),finish)
+
+# Feed points of the assumed bump array, for the sign-off drop analysis. The
+# output is committed, and is written again whenever the top grid changes.
+bump-sources: cluster-floorplan
+	$(call PNR_RUN,$(ROOT)/scripts/bump_sources.tcl, \
+	  DATABASE=$(CLUSTER_RESULTS)/2_floorplan.odb SOURCES_FILE=$(ROOT)/signoff/kmte_cluster.bumps.toml)
 
 cluster-def: cluster-place
 	$(call PNR_RUN,$(ROOT)/scripts/write_def.tcl, \
@@ -183,6 +217,21 @@ early: tile-def cluster-def
 	    --early $(BUILD)/$$level/placed.def || status=1; \
 	done; \
 	exit $$status
+
+# Both levels to GDS, the command at each level, tile first, and the project's
+# own scripts. Every step runs before the target fails, and the summary names
+# each failure.
+.PHONY: signoff own-checks
+
+signoff: tile-final tile-abstract cluster-final
+	@cd $(ROOT) && failed=""; \
+	for level in kmte_tile kmte_cluster; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(PNR_THREADS) || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+own-checks: scan-shift reset-four-state flat-timing targets latency
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -13,4 +13,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

@@ -2,12 +2,12 @@
 # kmte_cluster.toml : sign-off configuration of the cluster top
 # ============================================================================
 
-include = "signoff/kmte_cluster.limits.toml"
+include = ["signoff/kmte_cluster.limits.toml", "signoff/kmte_cluster.bumps.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/kmte_cluster/orfs/results/asap7/kmte_cluster/base/1_2_yosys.v"
-def   = "build/kmte_cluster/placed.def"
+def   = "build/kmte_cluster/orfs/results/asap7/kmte_cluster/base/6_final.def"
 gds   = "build/kmte_cluster/orfs/results/asap7/kmte_cluster/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : block views of a placed level, one corner
+# abstract.tcl : block views of a level, one corner
 # ============================================================================
 
 # One corner a session, so that every view keeps its own clock-to-output.
@@ -15,7 +15,15 @@ set design [[ord::get_db_block] getName]
 # would otherwise be counted into every arc of the view.
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level brings its extracted wires and its built tree. The tree's
+# latency then goes into every arc and into the clock pin's insertion delay.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(ABSTRACT_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {

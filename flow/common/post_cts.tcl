@@ -105,6 +105,11 @@ proc slow_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# The cluster's tiles stay on the tree, since it balances them by their own
+# insertion delay. Only a level whose memories came off in pre_cts.tcl has any.
+if {![info exists ::memory_clock_pins]} {
+  set ::memory_clock_pins {}
+}
 set target [mean_clock_arrival clk slow]
 set index 0
 dict for {name pins} $::memory_clock_pins {

@@ -5,7 +5,7 @@
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR  := $(PROJECT_DIR)/flow/common
-TILE_VIEWS  := $(PROJECT_DIR)/build/kmte_tile/abstract
+TILE_VIEWS  ?= $(PROJECT_DIR)/build/kmte_tile/abstract
 
 # ----------------------------------------------------------------------------
 # Design and libraries
@@ -64,7 +64,22 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The tiles stay on the tree as sinks. Their views carry the routed tile's own
+# insertion delay, so the tree reaches each tile pin that much earlier than
+# the spine's registers.
+# SLVT buffers take about 50 ps off the way to the far tiles.
+CLOCK_BUFFERS := $(foreach size,16f 12f 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/stage_figures.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_figures.tcl

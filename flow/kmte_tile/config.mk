@@ -61,9 +61,13 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The tile keeps 40 ps of the cluster's 100 ps skew budget.
+# The tile keeps 40 ps of the cluster's 100 ps skew budget. The tree is built
+# of SLVT buffers, since the tile's own latency adds to the top's and both must
+# fit the 595 ps insertion limit.
+CLOCK_BUFFERS := $(foreach size,16f 12f 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                     -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
 
 # Port budgets count from the built tree, so setup repair waits for the
 # constraints to be read again with the tree in place.
