@@ -9,6 +9,7 @@ include $(ROOT)/tools/flow.mk
 include $(ROOT)/verify.mk
 include $(ROOT)/scripts/scan.mk
 include $(ROOT)/scripts/targets.mk
+include $(ROOT)/scripts/flat.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
@@ -242,14 +243,14 @@ PICTURE_LEFS  := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PICTURES      := $(ROOT)/doc/pictures
 
-pictures: tile-def cluster-def
+pictures: tile-final cluster-final
 	@mkdir -p $(PICTURES)
 	env LEF_FILES="$(PICTURE_LEFS) $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_128x64.lef" \
-	  DEF_FILE=$(BUILD)/kmte_tile/placed.def IMAGE_WIDTH=600 IMAGE_FILE=$(PICTURES)/kmte_tile.png \
-	  $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
+	  DEF_FILE=$(TILE_RESULTS)/6_final.def WIRE_LAYERS="M2 M3 M4 M5 M6" IMAGE_WIDTH=700 \
+	  IMAGE_FILE=$(PICTURES)/kmte_tile.png $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
 	env LEF_FILES="$(PICTURE_LEFS) $(TILE_VIEWS)/kmte_tile.lef" \
-	  DEF_FILE=$(BUILD)/kmte_cluster/placed.def IMAGE_WIDTH=1000 IMAGE_FILE=$(PICTURES)/kmte_cluster.png \
-	  $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
+	  DEF_FILE=$(CLUSTER_RESULTS)/6_final.def WIRE_LAYERS="M2 M3 M4 M5 M6 M7 M9" IMAGE_WIDTH=1100 \
+	  IMAGE_FILE=$(PICTURES)/kmte_cluster.png $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)/kmte_tile $(BUILD)/kmte_cluster

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.py : picture of a placed level from DEF
+# layout_picture.py : picture of a level from DEF
 # ============================================================================
 
 import os
@@ -44,6 +44,13 @@ styles = {
     "M4.PIN":  (0xff3030, 0xff3030, 3, 0),
     "M5.PIN":  (0xff3030, 0xff3030, 3, 0),
 }
+# Routed layouts show their wires under the outlines, upper layers on top.
+wire_colors = {
+    "M2": 0x203050, "M3": 0x204030, "M4": 0x303060, "M5": 0x405020,
+    "M6": 0x503050, "M7": 0x306060, "M8": 0x606020, "M9": 0x604020,
+}
+wires = {name: (wire_colors[name], wire_colors[name], 0, 0) for name in os.environ.get("WIRE_LAYERS", "").split()}
+styles = {**wires, **styles}
 view.clear_layers()
 for index in layout.layer_indexes():
     name = layout.get_info(index).name
