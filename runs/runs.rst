@@ -466,6 +466,86 @@ were made on the committed RTL.
      - 0
      - 5,860
      - 31,523 synthesized
+   * - 25
+     - tile
+     - routed, GDS written; M5 straps every 2.16 um
+     - +21.0
+     - 0
+     - +30.0 / +10.4
+     - 1
+     - 0
+     - 5,826
+     - 37,437
+   * - ir 1
+     - tile
+     - sign-off power and ir on run 25: ir 0.40% (runs/tile_ir_grid.rst)
+     - not taken
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - 5,826
+     - 37,437
+   * - 26
+     - tile
+     - routed, GDS written; SLVT clock buffers
+     - +20.9
+     - 0
+     - +38.8 / +16.7
+     - 1
+     - 0
+     - 5,819
+     - 37,213
+   * - I
+     - cluster
+     - routed, GDS written; routed tile views (run 25), RVT trees
+     - 0
+     - 0
+     - +13.8 / +8.1
+     - 2,033
+     - 0
+     - 5,853
+     - 39,183
+   * - J
+     - cluster
+     - routed, GDS written; tile run 26, SLVT trees (runs/cluster_route.rst)
+     - 0
+     - 0
+     - +22.0 / +5.7
+     - 2,033
+     - 0
+     - 5,602
+     - 36,263
+   * - flat 1
+     - tile, cluster
+     - flat timing of run J with run 26 in every tile: FLAT PASS (runs/flat_timing.rst)
+     - 0
+     - 0
+     - +22.0 / +5.7
+     - not run
+     - not run
+     - not taken
+     - 334,039 flat
+   * - sign-off 3
+     - tile
+     - sign-off without function checks on run 26 (``kmte_tile.r25``): every check passes, ir fails only on its stale pending row
+     - +26.4
+     - 0
+     - +16.2 (worst corner)
+     - 0
+     - 0
+     - 5,819
+     - 31,523 synthesized
+   * - sign-off 4
+     - cluster
+     - sign-off of logic, layout and timing on run J (``kmte_cluster.r2``): equiv and rtl fail on the tile scan inputs, the rest pass
+     - 0
+     - 0
+     - +6.8 (worst corner)
+     - 0
+     - 0
+     - 5,602
+     - 18,174 synthesized
 
 3 Records
 =========
@@ -480,4 +560,9 @@ Record                         Runs
 ``early_checks.rst``           early 1 and 2, the early sign-off check
 ``tile_route.rst``             18 to 23, timing 1 and 2, tile tree and routing
 ``tile_signoff.rst``           sign-off 1 and 2, first full sign-off of the tile
+``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
+``cluster_route.rst``          I and J, cluster tree and routing
+``flat_timing.rst``            flat 1, flat timing and the tile port table
+``targets.rst``                own checks of utilization, channels, SLVT, latencies
+``scan_shift.rst``             scan flush of both levels, placed and routed
 =============================  ==============================================

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. scan_shift.rst : flush of every scan chain in the placed netlists
+.. scan_shift.rst : flush of every scan chain in the routed netlists
 .. ============================================================================
 
 ====================
@@ -9,11 +9,12 @@ Scan shift flush
 1 Check
 =======
 
-``make scan-shift`` writes the netlists of both placed levels from
-``3_place.odb`` with the netlist writer of the equivalence check. Because that
+``make scan-shift`` writes the netlists of both routed levels from
+``6_final.odb`` with the netlist writer of the equivalence check, which leaves
+out taps, fill and decaps. Because that
 writer drops the scan outputs, the nets behind them are read from the same
 database and put back as ports. The cluster netlist is simulated with the
-placed tile netlist in each of its eight ``kmte_tile`` instances.
+routed tile netlist in each of its eight ``kmte_tile`` instances.
 
 The simulator takes the kit's gate models, renamed for the L and SL cells. The
 kit's flop, latch and clock gate models are built on table primitives that the
@@ -35,7 +36,9 @@ lockup latches.
 2 Results
 =========
 
-Both levels pass. The chains are listed in the table below. Every SDFH flop
+Both levels pass, on the routed tile of run 26 and the routed cluster of run
+J (and before that on the placed tile of run 23 and the placed cluster of run
+H, with the same chains). The chains are listed in the table below. Every SDFH flop
 inverts and the lockup latches do not, which makes a chain of odd length
 inverting.
 
@@ -59,7 +62,8 @@ equalled the traced one. The report lines of the cluster read:
    SCAN PASS  8 chains, 9863 shift cycles
 
 The target takes about 7 minutes on 4 threads, most of it in the simulator's
-build of the cluster (335 to 361 s). The tile builds in under a minute, and
+build of the cluster (335 to 361 s on the placed netlists, 350 s on the
+routed ones). The tile builds in under a minute, and
 both shifts take 4 s together.
 
 3 Fault run

@@ -46,9 +46,9 @@ sdc  = ["constraints/kmte_cluster.shift.sdc"]
 
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 stage  = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched through the tiles after global placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched through the tiles after global placement; the tiles' scan inputs, tied low in the RTL, then come from the lockup latches, and a tile reads them only while scan_en is high"
 
 [[allow]]
 what   = "latch"
