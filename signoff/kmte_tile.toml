@@ -23,6 +23,17 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Tile testbench
+# ----------------------------------------------------------------------------
+# Drives the tile ports directly, so that reset values, drain flags and Write
+# ranges that the top never lets through are checked at the tile itself.
+
+[[extra_bench]]
+top      = "kmte_tile_tb"
+files    = ["tb/kmte_tile_tb.sv"]
+plusargs = ["+test=reset", "+test=swap_reset", "+test=edges", "+test=compute +seed=1", "+test=compute +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every tile port is one flop-to-flop path to a station register of the top.
