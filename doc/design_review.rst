@@ -80,7 +80,7 @@ The findings of the first review are listed in the table below.
      - minor
      - A scan enable registered at the tile pin captures on the first shift edge.
      - ``clk``, ``scan_en`` and ``scan_mode`` are not registered at the tile pins.
-     - ``make scan-shift`` on the placed netlists of both levels (runs/scan_shift.rst)
+     - ``make scan-shift`` on the routed netlists of both levels (runs/scan_shift.rst)
    * - m2
      - minor
      - A stationary bank that swaps only at an ExecuteStreaming boundary makes the first fill of a new chunk wait, or read a bank still being loaded.

@@ -3,15 +3,15 @@ kmte_tile,bench_active_end_ns,16868.9
 kmte_tile,bench_active_start_ns,19.3
 kmte_tile,bench_cycles,17869
 kmte_tile,bench_macs_per_cycle,97.48
-kmte_tile,cell_area_um2,5859.7
+kmte_tile,cell_area_um2,5818.59
 kmte_tile,core_area_um2,14893.8
 kmte_tile,die_area_um2,15966.8
 kmte_tile,excepted_endpoints,0
 kmte_tile,exceptions,3
-kmte_tile,hold_slack_ns,0.015409
+kmte_tile,hold_slack_ns,0.016223
 kmte_tile,period_ns,0.943
-kmte_tile,power_mw,78.6039
-kmte_tile,setup_slack_ns,0.023525
+kmte_tile,power_mw,78.8477
+kmte_tile,setup_slack_ns,0.026421
 kmte_tile,synth_cells,31523
 kmte_tile,timed_endpoints,44496
-kmte_tile,wire_length_um,181296
+kmte_tile,wire_length_um,180306

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. tile_signoff.rst : first full sign-off run of the tile
+.. tile_signoff.rst : full sign-off runs of the tile
 .. ============================================================================
 
-=========================
-Tile sign-off, first run
-=========================
+=============
+Tile sign-off
+=============
 
 1 Run
 =====
@@ -60,8 +60,8 @@ reason. The record check asked for runs/signoff.csv, which this run wrote.
 That run also left the memories out of the power, so its drop read 0.87%.
 With the specification's 3 mW and 4 mW per memory it reads 1.19%.
 
-3 Open
-======
+3 Open after the first run
+==========================
 
 The static drop is more than twice the tile's 0.5% share. The worst points
 sit at the output-bank memories on the south edge, where 16 mW of memory
@@ -69,3 +69,46 @@ power meets the M5 and M6 straps alone. The grid has to be made denser
 there, or fed from more pins. The five surviving mutants are explained in
 signoff/pending. The memories' timing and power are estimates, because the
 kit gives them a typical view only.
+
+4 Run on tile run 26
+====================
+
+The drop was fixed with denser M5 straps (runs/tile_ir_grid.rst), the tree was
+rebuilt with SLVT buffers (runs/cluster_route.rst), and the tile testbench of
+runs/tile_bench.rst joined the mutant check. The full run on tile run 26
+(``signoff run signoff/kmte_tile.toml -j 8 --record``, output folder
+``build/signoff/kmte_tile``) ended ``SIGNOFF PASS kmte_tile: 27 passed``, with
+frozen, antenna, rebuilt, levels, goals, faults and record not applicable. Its
+figures replace those of run 23 in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1330 s
+   PASS  mutants      2 of 2 items passed, 1357 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 1195 s
+           note: the deck ran on 36 of the die's 169 windows; --seed draws others
+   SIGNOFF PASS kmte_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The main figures of the two full runs are compared in the table below.
+
+======================= =================== ===================
+Figure                  Run 23              Run 26
+======================= =================== ===================
+Setup slack             +23.5 ps            +26.4 ps
+Hold slack              +15.4 ps            +16.2 ps
+Clock latency           254 ps              179 ps
+Static drop             1.19%               0.40%
+Power                   78.6 mW             78.8 mW
+Memory power            not separated       63.4 mW
+Cell area               5,860 um2           5,819 um2
+Mutants, all / control  25 of 30, 16 of 20  28 of 30, 17 of 20
+======================= =================== ===================
+
+The mutant figures count the tile testbench, an extra bench, which the
+command leaves out at a release. By the cluster testbench alone the draws stand
+at 25 of 30 and 16 of 20, so the all draw would miss the release bar of 26.
+The drc check ran on 36 of the tile's 169 windows, drawn by the command.
+Power, drop and the memories' timing rest on the memories' typical-only views
+and the specification's 3 and 4 mW, so they are estimates.

@@ -25,7 +25,10 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/kmte_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/kmte_tile_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/kmte_tile_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/kmte_tile_fast.lib
-export GDS_ALLOW_EMPTY = kmte_tile|fake.*
+# The tile's own GDS is merged in, so the cluster's GDS holds every shape
+# but the memories, which have an abstract view only.
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
 # Floorplan
