@@ -49,7 +49,7 @@ tile-synth:
 tile-floorplan: tile-synth
 	$(call content_guard,$(BUILD)/kmte_tile/stamps/floorplan, \
 	  $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/macros.tcl \
-	  $(TILE_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl, \
+	  $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pin_segments.tcl $(COMMON_FLOW)/scan_swap.tcl, \
 	  $(TILE_RESULTS)/2_1_floorplan.odb)
 	$(call orfs,kmte_tile,$(PNR_THREADS),floorplan)
 

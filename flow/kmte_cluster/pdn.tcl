@@ -14,13 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # ----------------------------------------------------------------------------
 # Rails feed the spine and channel cells. M7 straps run north over tiles and
-# spine alike, and M8 and M9 carry power only, as a mesh to the bumps.
+# spine alike, and M8 and M9 carry power only, as a mesh to the bumps. At
+# 12.5 um the M8 and M9 straps keep the drop near 1.5% at the tiles' 4.9
+# W/mm2, where 25 um gave 3.6% in a model of one bump's cell.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# The M7 pitch is a thirteenth of the tile pitch, so every tile meets its
+# straps at the same places, where its supply pin shapes are centred.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.501 -offset 3.787
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

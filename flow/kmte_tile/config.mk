@@ -41,6 +41,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pin_segments.tcl
+
+# Supply pin shapes are centred on the cluster's M7 straps: VSS straps every
+# 10.501 um (13 to a tile pitch of 136.512 um) from 5.0 um, VDD 1.024 um east
+# of each.
+export KMTE_SUPPLY_PITCH = 10.501
+export KMTE_SUPPLY_FIRST = 5.0
+export KMTE_SUPPLY_STEP  = 1.024
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 
 export MIN_ROUTING_LAYER     = M2
