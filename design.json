@@ -64,7 +64,8 @@
       "+test=illegal",
       "+test=reset",
       "+test=backpressure",
-      "+test=random_2"
+      "+test=random_2",
+      "+test=swap_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -58,7 +58,9 @@ Run                 Content
 The testbench stands in ``signoff/kmte_tile.toml`` as an ``[[extra_bench]]``
 with the runs ``reset``, ``swap_reset``, ``edges`` and ``compute`` with seeds 1
 and 2. An extra bench counts for the coverage and mutant checks but not at a
-release, where the 'all' draw is 83.3% by the cluster testbench alone.
+release. By the cluster testbench alone the 'all' draw was 83.3%, and it is
+86.7% (26 of 30) since the cluster testbench's ``swap_reset`` run
+(runs/swap_reset.rst), which meets the release bar.
 
 2 Mutants
 =========

@@ -104,6 +104,12 @@ module kmte_tb;
   int           owed_after [MAX_BEATS];
   bit           owed_known    = 1'b0;
 
+  // The result header defines only its type, B and the Write, so a run that
+  // sets this beat index compares that header in those fields alone
+  localparam logic [256:0] HEADER_FIELDS = {1'b1, 8'hff, 168'd0, 16'hffff, 64'hffff_ffff_ffff_ffff};
+
+  int           defined_header = -1;
+
   longint expect_beats_in  = -1;
   longint expect_beats_out = -1;
   longint expect_error     = -1;
@@ -320,6 +326,7 @@ module kmte_tb;
     int pending;
     int slot;
     int delay;
+    logic [256:0] care;
 
     count       = out_count;
     outstanding = out_outstanding;
@@ -340,7 +347,8 @@ module kmte_tb;
     // Beats are ignored until in_ready is seen after reset, because a netlist starts from random state
     if (ready_seen && out_valid === 1'b1 && out_ready) begin
       if (count < out_expected) begin
-        if ({out_last, out_data} !== egress_beats[count]) begin
+        care = (count == defined_header) ? HEADER_FIELDS : '1;
+        if ((({out_last, out_data} ^ egress_beats[count]) & care) !== '0) begin
           $display("egress beat %0d of %0d differs", count, out_expected);
           $display("  expected %h", egress_beats[count]);
           $display("  received %h", {out_last, out_data});
@@ -838,6 +846,229 @@ module kmte_tb;
   endtask
 
   // ==========================================================================
+  // Reset while a stream swaps a mapping in
+  // ==========================================================================
+
+  localparam int SWAP_ROUNDS  = 32;
+  localparam int FILL_WAIT    = 64;
+  localparam int SWAP_STEPS   = 8;
+  localparam int ZERO_STEPS   = 2;
+  localparam int SWAP_OUTPUTS = 12;
+  localparam int SWAP_TIMEOUT = 2000;
+
+  // Order 0 and half 0 throughout
+  function automatic logic [63:0] layout_word(input logic [2:0] opcode, input int f0, input int f1, input int fr);
+    logic [63:0] word;
+    word        = '0;
+    word[63:61] = opcode;
+    word[57:56] = 2'(f0 - 1);
+    word[55:48] = 8'(f1 - 1);
+    word[47:40] = 8'(fr - 1);
+    return word;
+  endfunction
+
+  // PE (ah, aw) takes W VN (0, ah) of stationary bank 0
+  function automatic logic [63:0] mapping_word();
+    logic [63:0] word;
+    word        = '0;
+    word[63:61] = OP_MAP;
+    word[60:59] = 2'd3;
+    word[40:33] = 8'd1;
+    word[24]    = 1'b1;
+    return word;
+  endfunction
+
+  // Column aw takes I VN (t + aw, 0) of streaming bank 0 in step t
+  function automatic logic [63:0] stream_word(input int steps);
+    logic [63:0] word;
+    word        = '0;
+    word[63:61] = OP_STREAM;
+    word[60]    = 1'b1;
+    word[51:44] = 8'd1;
+    word[43:36] = 8'(steps - 1);
+    word[35:33] = 3'(ROWS - 1);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] write_word();
+    logic [63:0] word;
+    word        = '0;
+    word[63:61] = OP_WRITE;
+    word[51:44] = 8'(SWAP_OUTPUTS - 1);
+    return word;
+  endfunction
+
+  task automatic add_beat(input bit last, input logic [255:0] data);
+    ingress_beats[ingress_lines] = {last, data};
+    owed_after[ingress_lines]    = 0;
+    ingress_lines = ingress_lines + 1;
+  endtask
+
+  // Random words into rows 0 and up of bank 0 in every tile
+  task automatic add_load(input bit streaming, input int count);
+    logic [255:0] beat;
+
+    beat          = '0;
+    beat[255:248] = PKT_LOAD;
+    beat[247:240] = 8'hff;
+    beat[239]     = streaming;
+    beat[216:208] = 9'(count);
+    add_beat(1'b0, beat);
+
+    for (int first = 0; first < count; first += 8) begin
+      beat = '0;
+      for (int word = 0; word < 8 && first + word < count; word++) begin
+        beat[32 * word +: 32] = {16'(control_draw(65536)), 16'(control_draw(65536))};
+      end
+      add_beat(first + 8 >= count, beat);
+    end
+  endtask
+
+  task automatic add_config(input logic [63:0] words [$]);
+    logic [255:0] beat;
+
+    beat          = '0;
+    beat[255:248] = PKT_CONFIG;
+    beat[7:0]     = 8'(words.size());
+    add_beat(1'b0, beat);
+
+    for (int first = 0; first < words.size(); first += 4) begin
+      beat = '0;
+      for (int slot = 0; slot < 4 && first + slot < words.size(); slot++) begin
+        beat[64 * slot +: 64] = words[first + slot];
+      end
+      add_beat(first + 4 >= words.size(), beat);
+    end
+  endtask
+
+  task automatic clear_program();
+    ingress_lines    = 0;
+    egress_lines     = 0;
+    defined_header   = -1;
+    expect_beats_out = 0;
+    expect_error     = 0;
+    expect_code      = 0;
+    owed_known       = 1'b1;
+  endtask
+
+  // The I layout puts the four VNs of an element in four VN rows, so
+  // element 0 of the first step takes four reads and a reset can land
+  // between them while the swap is in flight.
+  task automatic mapping_program();
+    logic [63:0] words [$];
+
+    clear_program();
+    add_load(1'b1, 4 * ROWS);
+    add_load(1'b0, 2 * ROWS);
+    words.push_back(layout_word(OP_SET_W, 4, 2, 1));
+    words.push_back(layout_word(OP_SET_I, 4, 4, 1));
+    words.push_back(layout_word(OP_SET_O, 4, 3, 1));
+    words.push_back(mapping_word());
+    add_config(words);
+  endtask
+
+  task automatic stream_program();
+    logic [63:0] words [$];
+
+    clear_program();
+    words.push_back(stream_word(SWAP_STEPS));
+    add_config(words);
+  endtask
+
+  // No mapping since reset, so the PEs hold zeros and every drained sum is 0
+  task automatic zero_program();
+    logic [63:0]  words [$];
+    logic [255:0] header;
+    int           beats;
+
+    clear_program();
+    words.push_back(layout_word(OP_SET_W, 4, 2, 1));
+    words.push_back(layout_word(OP_SET_I, 4, 4, 1));
+    words.push_back(layout_word(OP_SET_O, 4, 3, 1));
+    words.push_back(stream_word(ZERO_STEPS));
+    words.push_back(write_word());
+    add_config(words);
+
+    beats           = (SWAP_OUTPUTS * ((ROWS + 1) / 2) + 3) / 4;
+    header          = '0;
+    header[255:248] = PKT_RESULT;
+    header[79:64]   = 16'(beats);
+    header[63:0]    = write_word();
+    egress_beats[0] = {1'b0, header};
+    for (int index = 1; index <= TILES * beats; index++) begin
+      egress_beats[index] = {index == TILES * beats, 256'd0};
+    end
+    egress_lines   = TILES * beats + 1;
+    defined_header = 0;
+
+    owed_after[ingress_lines - 1] = egress_lines;
+    expect_beats_out = egress_lines;
+  endtask
+
+  task automatic wait_program(input int round);
+    int waited;
+    waited = 0;
+    while (in_sent < in_total || out_count < out_expected) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > SWAP_TIMEOUT) begin
+        fail($sformatf("round %0d, %0d of %0d ingress and %0d of %0d egress beats after %0d cycles",
+                       round, in_sent, in_total, out_count, out_expected, waited));
+      end
+    end
+  endtask
+
+  // Round r resets the cluster r cycles after the stream packet is in
+  task automatic swap_rounds();
+    for (int round = 0; round < SWAP_ROUNDS; round++) begin
+
+      // loads, layouts and mapping, started by the power-up reset in round 0
+      if (round > 0) begin
+        set_reset(1'b0);
+        repeat (2 + control_draw(4)) begin
+          @(negedge clk);
+        end
+        mapping_program();
+        start_program(1'b0, 1'b1);
+        set_reset(1'b1);
+        wait_ready();
+      end
+      wait_program(round);
+
+      // The stream is sent once the fill has ended, so that the offsets count
+      // from its own packet and do not depend on the fill time.
+      repeat (FILL_WAIT) begin
+        @(negedge clk);
+      end
+      stream_program();
+      start_program(1'b0, 1'b1);
+      wait_program(round);
+
+      // reset at the round's offset, then a stream without a mapping
+      repeat (round) begin
+        @(negedge clk);
+      end
+      $display("reset %0d cycles after the stream packet, at cycle %0d", round, cycle);
+      set_reset(1'b0);
+      repeat (2 + control_draw(4)) begin
+        @(negedge clk);
+      end
+      zero_program();
+      start_program(1'b0, 1'b1);
+      set_reset(1'b1);
+      wait_ready();
+      if (round < SWAP_ROUNDS - 1) begin
+        wait_program(round);
+        if (status_error !== 1'b0) begin
+          fail($sformatf("round %0d, status_code %0d", round, status_code));
+        end
+      end else begin
+        finish_program();
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -859,6 +1090,9 @@ module kmte_tb;
         case_name   = "random_1";
         slow_egress = 1'b1;
       end
+      "swap_reset": begin
+        ingress_gaps = 1'b0;
+      end
       default: ;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -876,7 +1110,11 @@ module kmte_tb;
     control_random = next_random(seed ^ 32'h3c6ef372) | 32'h1;
     $display("run test %s case %s seed %0d period %.3f ns", test_name, case_name, seed, period_ns);
 
-    load_case();
+    if (test_name == "swap_reset") begin
+      mapping_program();
+    end else begin
+      load_case();
+    end
 
     // power-on reset
     repeat (RESET_CYCLES) begin
@@ -888,6 +1126,8 @@ module kmte_tb;
 
     if (test_name == "reset") begin
       reset_rounds();
+    end else if (test_name == "swap_reset") begin
+      swap_rounds();
     end else begin
       finish_program();
     end
