@@ -546,6 +546,46 @@ were made on the committed RTL.
      - 0
      - 5,602
      - 18,174 synthesized
+   * - sign-off 5
+     - tile
+     - full sign-off run on run 26: SIGNOFF PASS, 27 checks (runs/tile_signoff.rst)
+     - +26.4
+     - 0
+     - +16.2 (worst corner)
+     - 1
+     - 0
+     - 5,819
+     - 31,523 synthesized
+   * - sign-off 6
+     - cluster
+     - full sign-off run on run J: ir fails at 8.8%, drc stopped, every other check passes (runs/cluster_signoff.rst)
+     - 0
+     - 0
+     - +6.8 (worst corner)
+     - 2,033
+     - 0
+     - 5,602
+     - 18,174 synthesized
+   * - 27
+     - tile
+     - run 26 with its supply pins cut at the top's M7 straps
+     - +20.9
+     - 0
+     - +38.8 / +16.7
+     - 1
+     - 0
+     - 5,819
+     - 37,213
+   * - K
+     - cluster
+     - tile run 27, M7 every 10.501 um, M8 and M9 every 12.5 um
+     - 0
+     - 0
+     - +40.1 / +15.2
+     - 3,727
+     - 0
+     - 5,613
+     - 36,280
 
 3 Records
 =========
@@ -562,6 +602,7 @@ Record                         Runs
 ``tile_signoff.rst``           sign-off 1 and 2, first full sign-off of the tile
 ``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
 ``cluster_route.rst``          I and J, cluster tree and routing
+``cluster_signoff.rst``        sign-off 6 and later, full runs of the cluster, K
 ``flat_timing.rst``            flat 1, flat timing and the tile port table
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed
