@@ -285,8 +285,11 @@ A mesh fed from this bump pitch is expected to drop about 1.3% at 1.6 W/mm2,
 so about 3.3% would follow at 4 W/mm2. The static drop limit of 3% is therefore
 split as 0.5% inside the tile and 2.5% at the top, and the top mesh on M7 to M9
 is sized for 4 W/mm2 over the tiles. The larger tile outline lowers the density
-to about 2.7 W/mm2, which leaves margin in that sizing. The tile logic figure
-is an estimate until the power run of the sustained workload exists.
+to about 2.7 W/mm2, which leaves margin in that sizing. The power run of the
+sustained workload gives 78.8 mW a tile (full tile sign-off run on tile run
+26). The logic takes 15.4 mW, as estimated. The memories take 63.4 mW, because
+the sign-off power adds the 3 and 4 mW of each memory to the access power of
+its Liberty view, so the drop figures err on the high side.
 The drops of the two levels add. Figures that rest on the abstract SRAM views
 are estimates.
 

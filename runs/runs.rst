@@ -586,6 +586,16 @@ were made on the committed RTL.
      - 0
      - 5,613
      - 36,280
+   * - sign-off 7
+     - tile
+     - full sign-off run on run 27: SIGNOFF PASS, 27 checks (runs/tile_signoff.rst)
+     - +26.4
+     - 0
+     - +16.2 (worst corner)
+     - 1
+     - 0
+     - 5,819
+     - 31,523 synthesized
 
 3 Records
 =========

@@ -36,9 +36,9 @@ lockup latches.
 2 Results
 =========
 
-Both levels pass, on the routed tile of run 26 and the routed cluster of run
-J (and before that on the placed tile of run 23 and the placed cluster of run
-H, with the same chains). The chains are listed in the table below. Every SDFH flop
+Both levels pass, on the routed tile of run 27 and the routed cluster of run
+K (and before that on runs 26 and J, and on the placed tile of run 23 and the
+placed cluster of run H, with the same chains). The chains are listed in the table below. Every SDFH flop
 inverts and the lockup latches do not, which makes a chain of odd length
 inverting.
 
@@ -62,8 +62,8 @@ equalled the traced one. The report lines of the cluster read:
    SCAN PASS  8 chains, 9863 shift cycles
 
 The target takes about 7 minutes on 4 threads, most of it in the simulator's
-build of the cluster (335 to 361 s on the placed netlists, 350 s on the
-routed ones). The tile builds in under a minute, and
+build of the cluster (335 to 361 s on the placed netlists, 350 to 395 s
+on the routed ones). The tile builds in under a minute, and
 both shifts take 4 s together.
 
 3 Fault run

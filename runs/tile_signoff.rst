@@ -112,3 +112,15 @@ at 25 of 30 and 16 of 20, so the all draw would miss the release bar of 26.
 The drc check ran on 36 of the tile's 169 windows, drawn by the command.
 Power, drop and the memories' timing rest on the memories' typical-only views
 and the specification's 3 and 4 mW, so they are estimates.
+
+5 Run on tile run 27
+====================
+
+Tile run 27 differs from run 26 only in its supply pin shapes, which are cut
+at the top's M7 straps (runs/cluster_signoff.rst). The full run on it
+(``signoff run signoff/kmte_tile.toml -j 6 --record``) ended ``SIGNOFF PASS
+kmte_tile: 27 passed`` with the figures of run 26. The drop analysis was fed
+over the 276 pin shapes of each net instead of 23 whole straps and read the
+same 0.39% on VDD and 0.40% on VSS. The bench check ran the 12 runs of the
+cluster testbench, ``swap_reset`` included, and the mutant check caught 28 of
+30 and 17 of 20 (26 of 30 and 16 of 20 by the cluster testbench alone).
