@@ -64,60 +64,66 @@ routed databases and SPEF files of both levels (``FLAT_TILE_DB``,
 2 Routed runs
 =============
 
-Run ``flat 2`` timed cluster run K with tile run 27 in all eight instances
-(``make -j 4 flat-timing``, both levels routed and extracted), and run
-``flat 1`` the earlier cluster run J with tile run 26. The flat design has
-334,056 cells (37,221 in each tile) and 76,694 clock sinks. Both ended
-``FLAT PASS``. The session figures of flat 2 are given in the table below,
-in ps.
+Run ``flat 3`` timed cluster run L with tile run 27 in all eight instances
+(``make -j 4 flat-timing``, both levels routed and extracted). Runs ``flat 1``
+and ``flat 2`` timed the earlier cluster runs J and K. The flat design of run
+L has 333,315 cells (37,221 in each tile) and 76,694 clock sinks. All three
+ended ``FLAT PASS``. The session figures of flat 3 are given in the table
+below, in ps.
 
 =========  =========  =========  ========  =========  ===========
 Session    Setup WNS  Setup TNS  Hold WNS  Insertion  Spread of
                                                       arrivals
 =========  =========  =========  ========  =========  ===========
-SS func    0.0        0.0        +38.8     492.4      70.2
-SS shift   +658.2     0.0        +38.8     492.4      70.2
-FF func    0.0        0.0        +15.2     332.0      45.8
-FF shift   +760.2     0.0        +15.2     332.0      45.8
+SS func    0.0        0.0        +38.8     487.2      57.9
+SS shift   +691.3     0.0        +38.8     487.2      57.9
+FF func    0.0        0.0        +15.5     331.2      42.3
+FF shift   +772.9     0.0        +15.5     331.2      42.3
 =========  =========  =========  ========  =========  ===========
 
 Setup at FF is listed and not judged. The worst setup end at SS is a lockup
 latch behind ``scan_in[0]``, which borrows time. The tile alone on its own
-constraints gives +20.9 ps of setup and +38.8 ps of hold at SS. Flat 1 gave
-the same setup, hold of +22.0 ps (SS) and +5.7 ps (FF), 472.5 ps of insertion
-and a spread of 62.0 ps. The cluster's hold repair of run K left more margin,
-and its clock came about 20 ps later.
+constraints gives +20.9 ps of setup and +38.8 ps of hold at SS. The earlier
+runs are compared in the table below.
 
-The latest clock arrival at SS by kind of sink in flat 2 is given in the table
+=======  ========  ==========  ==========  =========  ======
+Run      Cluster   Hold SS     Hold FF     Insertion  Spread
+=======  ========  ==========  ==========  =========  ======
+flat 1   J         +22.0 ps    +5.7 ps     472.5 ps   62.0 ps
+flat 2   K         +38.8 ps    +15.2 ps    492.4 ps   70.2 ps
+flat 3   L         +38.8 ps    +15.5 ps    487.2 ps   57.9 ps
+=======  ========  ==========  ==========  =========  ======
+
+The latest clock arrival at SS by kind of sink in flat 3 is given in the table
 below, in ps.
 
 ==========  ======  ========  ======
 Sinks       Count   Earliest  Latest
 ==========  ======  ========  ======
-Top flops   8,878   422.2     470.5
-Tile flops  67,720  453.4     492.4
-Memories    96      456.3     489.7
+Top flops   8,878   429.3     487.2
+Tile flops  67,720  442.3     481.1
+Memories    96      445.1     478.4
 ==========  ======  ========  ======
 
-The tile port table of the func mode at SS follows, in ps, for both runs. The
-flat figure is the worst over the eight instances, and the margin is the
-budget less that figure. This is the table that the one rebudget of the tile
-constraints is to use. A negative margin means that the top takes more than
-its share in that instance, although the flat path still meets.
+The tile port table of the func mode at SS follows, in ps, for flat 1 and
+flat 3. The flat figure is the worst over the eight instances, and the margin
+is the budget less that figure. This is the table that the one rebudget of the
+tile constraints is to use. A negative margin means that the top takes more
+than its share in that instance, although the flat path still meets.
 
 =========  =========  ======  ======  ======  ======  ======  =====  ==========================
-Group      Direction  Budget  Flat 1  Margin  Flat 2  Margin  Timed  Worst port, flat 2
+Group      Direction  Budget  Flat 1  Margin  Flat 3  Margin  Timed  Worst port, flat 3
 =========  =========  ======  ======  ======  ======  ======  =====  ==========================
-desc       input      519     486.3   +32.7   493.9   +25.1   42/65  ``u_tile_7/desc_valid``
-desc       output     519     488.6   +30.4   485.8   +33.2   3/3    ``u_tile_3/desc_ready[0]``
-ld         input      519     573.0   -54.0   585.7   -66.7   66/66  ``u_tile_7/ld_data[47]``
-ld         output     519     438.3   +80.7   474.8   +44.2   1/1    ``u_tile_7/ld_ready``
-dr         input      519     487.4   +31.6   529.2   -10.2   1/1    ``u_tile_7/dr_ready``
-dr         output     519     520.0   -1.0    522.8   -3.8    66/66  ``u_tile_7/dr_data[2]``
-rst_n/sts  input      519     152.3   +366.7  166.5   +352.5  1/1    ``u_tile_6/rst_n``
-rst_n/sts  output     519     459.9   +59.1   473.2   +45.8   2/2    ``u_tile_7/sts_error``
-scan       input      519     679.9   -160.9  645.1   -126.1  2/4    ``u_tile_7/scan_in[0]``
-scan       output     519     476.1   +42.9   473.4   +45.6   2/2    ``u_tile_5/scan_out[1]``
+desc       input      519     486.3   +32.7   492.4   +26.6   42/65  ``u_tile_7/desc_valid``
+desc       output     519     488.6   +30.4   450.4   +68.6   3/3    ``u_tile_7/desc_ready[1]``
+ld         input      519     573.0   -54.0   588.8   -69.8   66/66  ``u_tile_4/ld_data[17]``
+ld         output     519     438.3   +80.7   453.1   +65.9   1/1    ``u_tile_7/ld_ready``
+dr         input      519     487.4   +31.6   507.9   +11.1   1/1    ``u_tile_7/dr_ready``
+dr         output     519     520.0   -1.0    518.0   +1.0    66/66  ``u_tile_0/dr_valid``
+rst_n/sts  input      519     152.3   +366.7  205.0   +314.0  1/1    ``u_tile_6/rst_n``
+rst_n/sts  output     519     459.9   +59.1   375.2   +143.8  2/2    ``u_tile_7/sts_idle``
+scan       input      519     679.9   -160.9  629.9   -110.9  2/4    ``u_tile_4/scan_in[0]``
+scan       output     519     476.1   +42.9   522.8   -3.8    2/2    ``u_tile_5/scan_out[1]``
 =========  =========  ======  ======  ======  ======  ======  =====  ==========================
 
 The 23 unread descriptor bits have no cell behind them, and ``scan_en`` and
@@ -126,7 +132,7 @@ timed there. The scan inputs come from the top's lockup latches, which pass
 their data half a cycle late by design, so their func figure says nothing
 about shift, where every group but ``scan_en`` meets its 4000 ps budget by
 more than 3 ns. ``scan_en`` fans out to every scan flop and clock gate of the
-tile, and its shift figure (5492.8 ps in flat 2) exceeds the placeholder
+tile, and its shift figure (5281.6 ps in flat 3) exceeds the placeholder
 budget of the tile constraints, although the flat shift paths meet.
 
 2.1 Development run

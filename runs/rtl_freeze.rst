@@ -10,7 +10,7 @@ RTL freeze
 ========
 
 The RTL is frozen at commit 9315e86. Every routed run of the first full pass
-(tile runs 25 and 26, cluster runs I and J) was built from it, and the RTL has
+(tile runs 25 to 27, cluster runs I to L) was built from it, and the RTL has
 not changed since. The last change before the freeze rewords a comment in
 ``kmte_nest.sv``, and the last functional change is commit ec66dd2, which arms
 the RTL assertions six cycles into reset.
@@ -31,9 +31,9 @@ Figure                                Value                            Run
 Tile cells after synthesis            31,523                           full tile sign-off
 Top cells after synthesis             18,174                           cluster sign-off
 Line and branch coverage, tile        98.9% and 97.5% (cluster bench)  full tile sign-off
-Line and branch coverage, cluster     CLUSTER_COV                      full cluster sign-off
+Line and branch coverage, cluster     98.1% and 96.4%                  full cluster sign-off
 Tile mutants, all and control         28 of 30, 17 of 20               full tile sign-off
-Cluster mutants, all and control      CLUSTER_MUT                      full cluster sign-off
+Cluster mutants, all and control      28 of 30, 19 of 20               full cluster sign-off
 ====================================  ===============================  =====================
 
 Coverage is part of continuous integration (``make function-tile`` and

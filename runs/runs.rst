@@ -596,6 +596,46 @@ were made on the committed RTL.
      - 0
      - 5,819
      - 31,523 synthesized
+   * - flat 2
+     - tile, cluster
+     - flat timing of run K with run 27: FLAT PASS (runs/flat_timing.rst)
+     - 0
+     - 0
+     - +38.8 / +15.2
+     - not run
+     - not run
+     - not taken
+     - 334,056 flat
+   * - sign-off 8
+     - cluster
+     - full sign-off run on run K: 29 checks pass, drc fails on 39,523 V6.S markers of the rail stacks, drop 0.98% (runs/cluster_signoff.rst)
+     - 0
+     - 0
+     - +15.1 (worst corner)
+     - 3,727
+     - 0
+     - 5,613
+     - 18,174 synthesized
+   * - L
+     - cluster
+     - run K with a 78 nm V6 cut pitch in the rail stacks
+     - 0
+     - 0
+     - +46.9 / +15.5
+     - 3,029
+     - 0
+     - 5,535
+     - 35,539
+   * - flat 3
+     - tile, cluster
+     - flat timing of run L with run 27: FLAT PASS (runs/flat_timing.rst)
+     - 0
+     - 0
+     - +38.8 / +15.5
+     - not run
+     - not run
+     - not taken
+     - 333,315 flat
 
 3 Records
 =========
@@ -612,8 +652,8 @@ Record                         Runs
 ``tile_signoff.rst``           sign-off 1 and 2, first full sign-off of the tile
 ``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
 ``cluster_route.rst``          I and J, cluster tree and routing
-``cluster_signoff.rst``        sign-off 6 and later, full runs of the cluster, K
-``flat_timing.rst``            flat 1, flat timing and the tile port table
+``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
+``flat_timing.rst``            flat 1 to 3, flat timing and the tile port table
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed
 =============================  ==============================================

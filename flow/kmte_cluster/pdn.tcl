@@ -26,7 +26,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.501 -off
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 arrays of the rail stacks break the cut spacing (V6.S.1-2-3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The deck's cut spacing on V8 needs a wider pitch than the default array.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
