@@ -37,8 +37,8 @@ lockup latches.
 =========
 
 Both levels pass, on the routed tile of run 27 and the routed cluster of run
-K (and before that on runs 26 and J, and on the placed tile of run 23 and the
-placed cluster of run H, with the same chains). The chains are listed in the table below. Every SDFH flop
+L (and before that on cluster runs J and K, and on the placed tile of run 23
+and the placed cluster of run H, with the same chains). The chains are listed in the table below. Every SDFH flop
 inverts and the lockup latches do not, which makes a chain of odd length
 inverting.
 

@@ -55,7 +55,7 @@ abstract or typical-only views are estimates.
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | full sign-off runs (tile 27, cluster K) |
 | Static IR drop | 0.5% tile, 2.5% top | 0.40% tile, 0.98% top, estimates | full sign-off runs (tile 27, cluster K) |
 | Power, sustained workload | estimate behind the IR split | 78.8 mW a tile (63.4 mW memories), 637.5 mW cluster, estimates | full sign-off runs (tile 27, cluster K) |
-| Scan chains | 2 per tile, 8 at the cluster | all 10 flush, routed netlists | `make scan-shift`, runs 27 and K, runs/scan_shift.rst |
+| Scan chains | 2 per tile, 8 at the cluster | all 10 flush, routed netlists | `make scan-shift`, runs 27 and L, runs/scan_shift.rst |
 
 ## Use
 
