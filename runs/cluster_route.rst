@@ -92,13 +92,15 @@ next cluster run is to be judged on it.
 The figures below are those of the flow's final report, extracted, at the slow
 corner with the fast corner's hold beside it.
 
-=====  ===============================  ========  ===========  ===========  =========
-Run    Change                           WNS (ps)  Hold (ps)    Cells        Latest
-                                                  slow / fast               clock (ps)
-=====  ===============================  ========  ===========  ===========  =========
-I      routed tile views, RVT trees     0         +13.8 / +8.1 39,183       627 (top)
-J      SLVT trees at both levels        0         +22.0 / +5.7 36,263       472.5 (flat)
-=====  ===============================  ========  ===========  ===========  =========
+=====  ===============================  ========  =============  ======  ============
+Run    Change                           WNS (ps)  Hold (ps)      Cells   Latest
+                                                  slow / fast            clock (ps)
+=====  ===============================  ========  =============  ======  ============
+I      routed tile views, RVT trees     0         +13.8 / +8.1   39,183  627 (top)
+J      SLVT trees at both levels        0         +22.0 / +5.7   36,263  472.5 (flat)
+K      tile pins cut, denser mesh       0         +40.1 / +15.2  36,280  492.4 (flat)
+L      V6 cut pitch in the rail stacks  0         +46.9 / +15.5  35,539  487.2 (flat)
+=====  ===============================  ========  =============  ======  ============
 
 Sign-off on run J without the function and deck checks (``--only
 logic,layout,timing``, run ``kmte_cluster.r2``) passed every check but equiv
