@@ -125,3 +125,5 @@ with its figure and run. Beyond that list:
   global routing adds about 8,000 cells, 6,400 of them buffers on long wires.
 - The memories have abstract, typical-only views, so their timing, power and
   drop figures are estimates.
+- `make signoff` has not yet been run end to end from a clean checkout. Each
+  of its steps was run on the build behind the figures above.
