@@ -116,6 +116,16 @@ views and are estimates.
 5 Fix and third run
 ===================
 
-The rail stacks now get a cut pitch of 78 nm too (cluster run L).
+The rail stacks now get a cut pitch of 78 nm too (cluster run L). The full run
+on run L (``signoff run signoff/kmte_cluster.toml -j 11 --record``) passed 26
+checks, every one that finished: lock, size, placement, structure, design,
+grid, equiv, macros, electrical, parasitics, slack, corners, bench, crossings,
+coverage, gatesim, rtl, exceptions, routing, constrained, clocks, power, sdc,
+ir, mutants and lvs. The check's voltage files give a worst drop of 0.77% on
+VDD and 0.98% on VSS.
 
-RESULTS
+The drc check had finished 66 of its 330 windows when the session ended the
+run, so the run has no verdict, and levels, goals and faults did not run. The
+66 windows hold no V6.S.1-2-3 marker, where the same windows of run K held
+20,384. The drc check of run L stays open in signoff/pending until a whole run
+finishes.

@@ -636,6 +636,16 @@ were made on the committed RTL.
      - not run
      - not taken
      - 333,315 flat
+   * - sign-off 9
+     - cluster
+     - full sign-off run on run L: 26 checks pass, drc stopped at 66 of 330 windows with no V6.S marker (runs/cluster_signoff.rst)
+     - 0
+     - 0
+     - not taken
+     - 3,029
+     - 0
+     - 5,535
+     - 18,174 synthesized
 
 3 Records
 =========

@@ -16,7 +16,9 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 have had a full run of the sign-off command, the tile first. The tile passes
 (SIGNOFF PASS on tile run 27, runs/tile_signoff.rst). The cluster's full run
 on run K passed 29 checks and failed drc on the V6 spacing of the grid's rail
-stacks, which run L fixes (runs/cluster_signoff.rst). The misses stand in
+stacks. Run L fixes those vias, and its full run passed the 26 checks that
+finished but was ended in drc, with no such marker in the windows it had
+checked (runs/cluster_signoff.rst). The misses stand in
 [signoff/pending](signoff/pending) with their figures. Flat timing across
 both levels meets at both corners in both modes, and the clock meets the
 insertion and skew limits. The tile port budgets do not yet hold in every one
@@ -53,7 +55,7 @@ abstract or typical-only views are estimates.
 | Top channels | at most 12 um | 10.15 um | `make targets`, cluster run L |
 | SLVT cells | at most 28% per level | tile 8.5%, top 8.2% | `make targets`, runs 27 and L |
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | full sign-off runs (tile 27, cluster K) |
-| Static IR drop | 0.5% tile, 2.5% top | 0.40% tile, 0.98% top, estimates | full sign-off runs (tile 27, cluster K) |
+| Static IR drop | 0.5% tile, 2.5% top | 0.40% tile, 0.98% top (runs K and L), estimates | full sign-off runs (tile 27, cluster K and L) |
 | Power, sustained workload | estimate behind the IR split | 78.8 mW a tile (63.4 mW memories), 637.5 mW cluster, estimates | full sign-off runs (tile 27, cluster K) |
 | Scan chains | 2 per tile, 8 at the cluster | all 10 flush, routed netlists | `make scan-shift`, runs 27 and L, runs/scan_shift.rst |
 
@@ -97,14 +99,14 @@ build/ holds every output and can be a link to a larger disk.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | The top-level testbench and the simulation models of the macros |
+| tb/ | The top-level testbench, the tile testbench, the latency probe, the scan flush bench and the simulation models |
 | model/ | Reference model, throughput budget and test case generator |
 | tests/cases/ | Test cases written by model/gen_cases.py |
 | constraints/ | SDC of both levels, functional and shift modes |
 | flow/ | Floorplan, macro, pin, power grid, scan and repair scripts per level |
 | scripts/ | Own checks and reports |
 | tools/ | Everything that names the tools: make include, synthesis script, equivalence job |
-| signoff/ | Sign-off configurations, the specification's locked limits and the open items |
+| signoff/ | Sign-off configurations, the specification's locked limits, the bump feed points and the open items |
 | doc/ | Specification, interface, review findings, pictures |
 | runs/ | Run table and records of the runs that decided something |
 
