@@ -124,8 +124,9 @@ coverage, gatesim, rtl, exceptions, routing, constrained, clocks, power, sdc,
 ir, mutants and lvs. The check's voltage files give a worst drop of 0.77% on
 VDD and 0.98% on VSS.
 
-The drc check had finished 66 of its 330 windows when the session ended the
-run, so the run has no verdict, and levels, goals and faults did not run. The
-66 windows hold no V6.S.1-2-3 marker, where the same windows of run K held
-20,384. The drc check of run L stays open in signoff/pending until a whole run
-finishes.
+The drc check had finished 228 of its 330 windows when the run was stopped
+for the landing, so the run has no verdict, and levels, goals and faults did
+not run. The 228 windows hold no V6.S.1-2-3 marker, where the reports of the
+same windows of run K held 47,927 (the windows overlap, so a marker can stand
+in two reports), and no rule that those windows of run K lacked. The drc check
+of run L stays open in signoff/pending until a whole run finishes.

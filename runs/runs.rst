@@ -638,7 +638,7 @@ were made on the committed RTL.
      - 333,315 flat
    * - sign-off 9
      - cluster
-     - full sign-off run on run L: 26 checks pass, drc stopped at 66 of 330 windows with no V6.S marker (runs/cluster_signoff.rst)
+     - full sign-off run on run L: 26 checks pass, drc stopped at 228 of 330 windows with no V6.S marker (runs/cluster_signoff.rst)
      - 0
      - 0
      - not taken
