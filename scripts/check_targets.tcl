@@ -38,7 +38,7 @@ proc limit {name value} {
 
 set level              $::env(LEVEL)
 set utilization_target 54.0
-set utilization_points [limit UTILIZATION_POINTS 6.0]
+set utilization_points [limit UTILIZATION_POINTS 1.0]
 set channel_limit      [limit CHANNEL_LIMIT 12.0]
 set slvt_limit         [limit SLVT_LIMIT 28.0]
 

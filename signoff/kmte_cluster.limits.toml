@@ -61,3 +61,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_macs_per_cycle"    # FIGURE macs_per_cycle of the sustained workload run
 min = 88.0
+
+# Outline from eight tiles at their 54% outline (128.7 um square), channels
+# and the west strip at most 12 um, and the 40 um spine.
+[[goal]]
+figure = "die_area_um2"
+max = 168000.0

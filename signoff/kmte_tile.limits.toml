@@ -22,3 +22,12 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 54% utilization, from the frozen RTL's
+# 8,347 um2 of cells and memories (5,819 um2 placed cells, eight memories of
+# 2,528 um2): a core of about 15,460 um2, 124.3 um square, inside a 2.16 um
+# margin. The band is 53.2% to 54.9% at those areas.
+[[goal]]
+figure = "die_area_um2"
+min = 16300.0
+max = 16800.0
