@@ -49,7 +49,8 @@ tile-synth:
 tile-floorplan: tile-synth
 	$(call content_guard,$(BUILD)/kmte_tile/stamps/floorplan, \
 	  $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/macros.tcl \
-	  $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pin_segments.tcl $(COMMON_FLOW)/scan_swap.tcl, \
+	  $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/pin_segments.tcl $(COMMON_FLOW)/scan_swap.tcl \
+	  $(COMMON_FLOW)/geometry.mk, \
 	  $(TILE_RESULTS)/2_1_floorplan.odb)
 	$(call orfs,kmte_tile,$(PNR_THREADS),floorplan)
 
@@ -130,7 +131,8 @@ cluster-synth: tile-abstract
 cluster-floorplan: cluster-synth
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/floorplan, \
 	  $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/macros.tcl \
-	  $(CLUSTER_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl $(TILE_VIEWS)/kmte_tile.lef, \
+	  $(CLUSTER_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl $(TILE_VIEWS)/kmte_tile.lef \
+	  $(COMMON_FLOW)/geometry.mk, \
 	  $(CLUSTER_RESULTS)/2_1_floorplan.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),floorplan)
 

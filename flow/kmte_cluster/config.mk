@@ -5,6 +5,7 @@
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR  := $(PROJECT_DIR)/flow/common
+include $(COMMON_DIR)/geometry.mk
 TILE_VIEWS  ?= $(PROJECT_DIR)/build/kmte_tile/abstract
 
 # ----------------------------------------------------------------------------
@@ -33,15 +34,14 @@ export GDS_ALLOW_EMPTY = fake.*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two rows of four tiles (126.36 um) around a spine of 39.96 um, with 10.37 um
-# west of the tiles, 10.15 um channels and 1.08 um east. Tile origins sit on a
-# 0.432 um grid in x and 2.16 um in y, so the tiles' pins and rows land on the
-# top's tracks and rows in both orientations. The core stops 1.08 um short of
-# the west and east die edges, so the rails end inside and only M9 is a pin.
-export DIE_AREA            = 0 0 547.344 292.68
-export CORE_AREA           = 1.08 0 546.264 292.68
-export KMTE_TILE_PITCH     = 136.512
-export KMTE_TILE_WEST      = 10.368
+# Two rows of four tiles (128.52 um) around a spine of 39.96 um, with 10.37 um
+# west of the tiles, 10.15 um channels and 1.08 um east (doc/spec.rst 6.2).
+# Tile origins sit on a 0.432 um grid in x and 2.16 um in y, so the tiles'
+# pins and rows land on the top's tracks and rows in both orientations. The
+# core stops 1.08 um short of the west and east die edges, so the rails end
+# inside and only M9 is a pin.
+export DIE_AREA            = 0 0 555.984 297.0
+export CORE_AREA           = 1.08 0 554.904 297.0
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0

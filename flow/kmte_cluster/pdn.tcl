@@ -21,8 +21,16 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M7 pitch is a thirteenth of the tile pitch, so every tile meets its
-# straps at the same places, where its supply pin shapes are centred.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.501 -offset 3.787
+# straps at the same places, where its supply pin shapes are centred. The
+# offset counts from the core's west edge to the first VSS strap's centre,
+# one pitch west of the first tile's first VSS pin shape.
+set core_west [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m7_offset [expr {$::env(KMTE_TILE_WEST) + $::env(KMTE_SUPPLY_FIRST) - $::env(KMTE_SUPPLY_PITCH) - $core_west}]
+if {$m7_offset < 0} {
+  error "pdn.tcl: the first M7 strap would lie west of the core ($m7_offset um)"
+}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$::env(KMTE_SUPPLY_STEP) - 0.544}] \
+  -pitch $::env(KMTE_SUPPLY_PITCH) -offset [format %.3f $m7_offset]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}

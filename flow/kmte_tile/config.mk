@@ -5,6 +5,7 @@
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 COMMON_DIR  := $(PROJECT_DIR)/flow/common
+include $(COMMON_DIR)/geometry.mk
 
 # ----------------------------------------------------------------------------
 # Design and libraries
@@ -30,12 +31,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The netlist holds 4,919 um2 of cells and 2,528 um2 of memories. With 12%
-# growth through repair and the tree, 54% utilization needs 14,900 um2 of
-# core. That is 2260 sites by 452 rows (122.04 um square), on a 2.16 um margin
-# that keeps the core corner on both the row and the M4 track grid.
-export DIE_AREA            = 0 0 126.36 126.36
-export CORE_AREA           = 2.16 2.16 124.2 124.2
+# Run 27 placed 5,819 um2 of cells beside 2,528 um2 of memories. At 54%
+# utilization that needs 15,457 um2 of core: 124.2 um square (2300 sites by
+# 460 rows, 54.1%), on a 2.16 um margin that keeps the core corner on both the
+# row and the M4 track grid (doc/spec.rst 6.1).
+export DIE_AREA            = 0 0 $(KMTE_TILE_SIZE) $(KMTE_TILE_SIZE)
+export CORE_AREA           = $(KMTE_TILE_CORE)
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
@@ -43,12 +44,7 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pin_segments.tcl
 
-# Supply pin shapes are centred on the cluster's M7 straps: VSS straps every
-# 10.501 um (13 to a tile pitch of 136.512 um) from 5.0 um, VDD 1.024 um east
-# of each.
-export KMTE_SUPPLY_PITCH = 10.501
-export KMTE_SUPPLY_FIRST = 5.0
-export KMTE_SUPPLY_STEP  = 1.024
+# Supply pin shapes are centred on the cluster's M7 straps (geometry.mk).
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 
 export MIN_ROUTING_LAYER     = M2

@@ -77,9 +77,25 @@ set free      [expr {$row_right - $row_left - 4 * $bank_width}]
 set back_gap  [expr {$free * 0.12}]
 set pin_gap   [expr {($free - $back_gap) / 4.0}]
 
+# The banks' pins are reached on M4 from the side, and the vias up from those
+# wires land next to the pin edge. With an M5 strap pair about 1 um from the
+# edge they did not fit (684 router markers at the pins of two banks, tile run
+# 28). Each pin edge is therefore set at the phase to the M5 straps
+# (pdn.tcl: 2.16 um pitch, 0.3 um offset) that routed clean in run 27:
+# straps 0.59 um outside a west-facing edge, 0.11 um outside an east-facing one.
+proc strap_phase_edge {edge phase} {
+  set origin [expr {$::core_left + 0.3 + $phase}]
+  return [expr {$origin + round(($edge - $origin) / 2.16) * 2.16}]
+}
+
 set x [expr {$row_left + $pin_gap}]
 foreach name $output orientation {MY R0 MY R0} gap [list $pin_gap $back_gap $pin_gap $pin_gap] {
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation
+  if {$orientation eq "MY"} {
+    set placed [expr {[strap_phase_edge [expr {$x + $bank_width}] 2.05] - $bank_width}]
+  } else {
+    set placed [strap_phase_edge $x 0.59]
+  }
+  place_macro -macro_name $name -location [list [format %.3f $placed] $core_bottom] -orientation $orientation
   set x [expr {$x + $bank_width + $gap}]
 }
 
