@@ -37,6 +37,23 @@ TILE_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_256x32.lib $(ASAP7_LIB)/fakeregfile_128
 PNR_THREADS     := 8
 
 # ----------------------------------------------------------------------------
+# Timing ECO round of a level
+# ----------------------------------------------------------------------------
+# $(1) level
+define eco
+	$(call content_guard,$(BUILD)/$(1)/stamps/eco,$(COMMON_FLOW)/eco.tcl,$(call results,$(1))/5_4_eco.odb)
+	@results=$(call results,$(1)); log=$(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/5_4_eco.log; \
+	if [ ! -f $$results/5_4_eco.odb ] || [ $$results/5_3_fillcell.odb -nt $$results/5_4_eco.odb ]; then \
+	  rm -f $$results/5_4_eco.odb; \
+	  $(call orfs,$(1),$(PNR_THREADS),run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null; \
+	  grep -E 'FLW-093|ERROR' $$log; \
+	  grep -q 'ECO stage complete' $$log && [ -f $$results/5_4_eco.odb ] || { echo "ECO round of $(1) failed, see $$log"; exit 1; }; \
+	  cp $$results/5_4_eco.odb $$results/5_route.odb; \
+	  cp $$results/5_4_eco.sdc $$results/5_route.sdc; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 TILE_RESULTS := $(call results,kmte_tile)
@@ -78,8 +95,14 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(call orfs,kmte_tile,$(PNR_THREADS),route)
 
+# Timing ECO on the routed database. The round reads the router's filled
+# database and writes the flow's routed one, so a new route always gets a new
+# round, and a round with nothing to fix passes the database through.
+tile-eco: tile-route
+	$(call eco,kmte_tile)
+
 # Fill, final report and GDS
-tile-final: tile-route
+tile-final: tile-eco
 	$(call content_guard,$(BUILD)/kmte_tile/stamps/final, \
 	  $(COMMON_FLOW)/final_figures.tcl $(COMMON_FLOW)/stage_figures.tcl, \
 	  $(BUILD)/kmte_tile/orfs/logs/asap7/kmte_tile/base/6_report.log)
@@ -157,7 +180,10 @@ cluster-grt: cluster-cts
 cluster-route: cluster-grt
 	$(call orfs,kmte_cluster,$(PNR_THREADS),route)
 
-cluster-final: cluster-route
+cluster-eco: cluster-route
+	$(call eco,kmte_cluster)
+
+cluster-final: cluster-eco
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/final, \
 	  $(CLUSTER_FLOW)/final_rc.tcl $(COMMON_FLOW)/final_figures.tcl $(COMMON_FLOW)/stage_figures.tcl, \
 	  $(BUILD)/kmte_cluster/orfs/logs/asap7/kmte_cluster/base/6_report.log)
