@@ -48,5 +48,5 @@ $(addprefix flat-,$(FLAT_SESSIONS)): flat-%: flat-netlists
 	  TILE_NETLIST=$(FLAT_DIR)/netlist/kmte_tile.v CLUSTER_NETLIST=$(FLAT_DIR)/netlist/kmte_cluster.v \
 	  TILE_SPEF=$(FLAT_TILE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  SDC_FILE=$(call flat_sdc,$*,kmte_cluster) \
-	  $(if $(filter ss_%,$*),TILE_SDC=$(call flat_sdc,$*,kmte_tile))) \
+	  TILE_SDC=$(call flat_sdc,$*,kmte_tile)) \
 	  > $(FLAT_DIR)/$*.log 2>&1 || grep -E 'FLAT-ERROR|^Error' $(FLAT_DIR)/$*.log || tail -3 $(FLAT_DIR)/$*.log

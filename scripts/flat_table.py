@@ -62,10 +62,10 @@ def read_csv(path, columns):
 
 
 def read_budgets(path, reference):
-    """-max port delays of the tile constraints as written by the timer."""
+    """-max and -min port delays of the tile constraints as written by the timer."""
     if not path.is_file():
         raise Unreadable(f"missing {path}")
-    budgets = {}
+    budgets = {"max": {}, "min": {}}
     for line in path.read_text().splitlines():
         if not re.match(r"set_(input|output)_delay", line):
             continue
@@ -73,16 +73,16 @@ def read_budgets(path, reference):
         if not match:
             raise Unreadable(f"{path}: unparsed line: {line}")
         direction, value, options, ports = match.groups()
-        if "-min" in options.split():
-            continue
+        side = "min" if "-min" in options.split() else "max"
         pin = REFERENCE.search(options)
         if not pin or pin.group(1) != reference:
             raise Unreadable(f"{path}: {ports} is not timed from {reference}: {line}")
+        chosen = max if side == "max" else min
         for port in ports.split():
             value_ps = number(value, path)
-            budgets[port] = max(value_ps, budgets.get(port, -math.inf))
-    if not budgets:
-        raise Unreadable(f"{path}: no port delay")
+            budgets[side][port] = chosen(value_ps, budgets[side].get(port, value_ps))
+    if not budgets["max"] or not budgets["min"]:
+        raise Unreadable(f"{path}: no -max or no -min port delay")
     return budgets
 
 
@@ -94,46 +94,66 @@ def group_of(port):
 
 
 def port_table(folder, figures):
-    """Equivalent -max port delay of every tile port in every instance."""
+    """Equivalent -max and -min port delays of every tile port in every instance.
+
+    An input's figure counts its arrival from the reference register's clock
+    arrival (late for -max, early for -min), an output's required time from
+    the other edge of the same register, as the timer does for the tile's own
+    port delays. The setup margin is the budget less the figure, the hold
+    margin the figure less the budget."""
     reference = figures.get("tile_reference", "")
     budgets = read_budgets(folder / "tile_constraints.sdc", reference)
-    columns = ["instance", "port", "direction", "pin", "tile_value", "tile_ref_late",
-               "tile_ref_early", "flat_value", "flat_ref_late", "flat_ref_early"]
+    columns = ["instance", "port", "direction", "pin", "tile_value", "tile_min", "tile_ref_late",
+               "tile_ref_early", "flat_value", "flat_min", "flat_ref_late", "flat_ref_early"]
     worst = {}
     figures_out = []
+    where = f"{folder}/ports.csv"
     for row in read_csv(folder / "ports.csv", columns):
         port, instance, direction = row["port"], row["instance"], row["direction"]
         key = (group_of(port), direction)
-        entry = worst.setdefault(key, {"budgets": set(), "ports": set(), "timed": set(),
-                                       "unbudgeted": set(), "worst": None})
+        entry = worst.setdefault(key, {"budgets": set(), "min_budgets": set(), "ports": set(),
+                                       "timed": set(), "unbudgeted": set(), "worst": None,
+                                       "worst_min": None})
         entry["ports"].add(port)
-        if port not in budgets:
+        if port not in budgets["max"] or port not in budgets["min"]:
             entry["unbudgeted"].add(port)
             continue
-        budget = budgets[port]
+        budget = budgets["max"][port]
+        budget_min = budgets["min"][port]
         entry["budgets"].add(budget)
+        entry["min_budgets"].add(budget_min)
         if row["pin"] == "-":
             continue
-        tile = number(row["tile_value"], f"{folder}/ports.csv")
-        flat = number(row["flat_value"], f"{folder}/ports.csv")
-        if math.isinf(tile) or math.isinf(flat):
+        tile = number(row["tile_value"], where)
+        flat = number(row["flat_value"], where)
+        tile_min = number(row["tile_min"], where)
+        flat_min = number(row["flat_min"], where)
+        if any(math.isinf(value) for value in (tile, flat, tile_min, flat_min)):
             continue
+        late_flat = number(row["flat_ref_late"], where)
+        late_tile = number(row["tile_ref_late"], where)
+        early_flat = number(row["flat_ref_early"], where)
+        early_tile = number(row["tile_ref_early"], where)
         if direction == "input":
-            late_flat = number(row["flat_ref_late"], folder)
-            late_tile = number(row["tile_ref_late"], folder)
             figure = budget + (flat - late_flat) - (tile - late_tile)
+            figure_min = budget_min + (flat_min - early_flat) - (tile_min - early_tile)
         else:
-            early_flat = number(row["flat_ref_early"], folder)
-            early_tile = number(row["tile_ref_early"], folder)
             figure = budget + (tile - early_tile) - (flat - early_flat)
+            figure_min = budget_min + (tile_min - late_tile) - (flat_min - late_flat)
         entry["timed"].add(port)
         margin = budget - figure
-        figures_out.append((instance, port, direction, row["pin"], f"{budget:g}", f"{figure:.1f}", f"{margin:.1f}"))
+        margin_min = figure_min - budget_min
+        figures_out.append((instance, port, direction, row["pin"], f"{budget:g}", f"{figure:.1f}",
+                            f"{margin:.1f}", f"{budget_min:g}", f"{figure_min:.1f}", f"{margin_min:.1f}"))
         if entry["worst"] is None or margin < entry["worst"]["margin"]:
             entry["worst"] = {"budget": budget, "figure": figure, "margin": margin,
                               "port": port, "instance": instance}
+        if entry["worst_min"] is None or margin_min < entry["worst_min"]["margin"]:
+            entry["worst_min"] = {"budget": budget_min, "figure": figure_min, "margin": margin_min,
+                                  "port": port, "instance": instance}
     write_csv(folder / "port_figures.csv",
-              ("instance", "port", "direction", "pin", "budget_ps", "flat_ps", "margin_ps"), figures_out)
+              ("instance", "port", "direction", "pin", "budget_ps", "flat_ps", "margin_ps",
+               "min_budget_ps", "flat_min_ps", "min_margin_ps"), figures_out)
     table = []
     for name, _ in GROUPS:
         for direction in ("input", "output"):
@@ -177,6 +197,15 @@ def cluster_reference(folder):
     return match.group(1) if match else "none"
 
 
+def span(values):
+    values = sorted(values)
+    if not values:
+        return "none"
+    if len(values) == 1:
+        return f"{values[0]:g}"
+    return f"{values[0]:g}-{values[-1]:g}"
+
+
 def write_csv(path, header, rows):
     with path.open("w", newline="") as handle:
         writer = csv.writer(handle)
@@ -211,7 +240,7 @@ def main():
             sinks = read_sinks(folder)
             skew = read_skew(folder)
             reference = cluster_reference(folder)
-            ports = port_table(folder, figures) if name.startswith("ss_") else None
+            ports = port_table(folder, figures)
         except Unreadable as error:
             errors.append(str(error))
             continue
@@ -308,38 +337,46 @@ def main():
 
     # Port budgets
     for name, (figures, sinks, skew, reference, ports) in sessions.items():
-        if ports is None:
-            continue
         tile_reference, table = ports
-        lines.append(f"Tile port budgets, {name} (ps). The flat figure is the -max port delay that, on the")
+        judged = name.startswith("ss_")
+        lines.append(f"Tile port budgets, {name} (ps). The flat figure is the port delay that, on the")
         lines.append("tile constraints, gives the pin's first or last cell the arrival or required time")
         lines.append(f"that it has in the flat cluster, both counted from the clock at {tile_reference}.")
+        lines.append("Setup margin is the -max budget less the figure, hold margin the -min figure less")
+        lines.append("the budget." + (" Setup is not judged at this corner." if not judged else ""))
         lines.append("")
-        lines.append(f"{'Group':<15} {'Dir':<7} {'Budget':>7} {'Flat':>8} {'Margin':>8}  {'Timed':>7}  Worst port")
+        lines.append(f"{'Group':<10} {'Dir':<7} {'Max':>7} {'Flat':>8} {'Margin':>8}  {'Min':>6} {'Flat':>8} "
+                     f"{'Margin':>8}  {'Timed':>7}  Worst port (setup / hold)")
         group_rows = []
         for group, direction, entry in table:
-            budgets = sorted(entry["budgets"])
-            if not budgets:
-                budget = "none"
-            elif len(budgets) == 1:
-                budget = f"{budgets[0]:g}"
-            else:
-                budget = f"{budgets[0]:g}-{budgets[-1]:g}"
+            budget = span(entry["budgets"])
+            budget_min = span(entry["min_budgets"])
             timed = f"{len(entry['timed'])}/{len(entry['ports'])}"
-            worst = entry["worst"]
+            worst, worst_min = entry["worst"], entry["worst_min"]
             if worst is None:
-                lines.append(f"{group:<15} {direction:<7} {budget:>7} {'-':>8} {'-':>8}  {timed:>7}  not timed")
-                group_rows.append((group, direction, budget, "", "", "", "", timed))
+                lines.append(f"{group:<10} {direction:<7} {budget:>7} {'-':>8} {'-':>8}  {budget_min:>6} "
+                             f"{'-':>8} {'-':>8}  {timed:>7}  not timed")
+                group_rows.append((group, direction, budget, "", "", "", "", budget_min, "", "", "", "", timed))
                 continue
-            lines.append(f"{group:<15} {direction:<7} {budget:>7} {worst['figure']:>8.1f} {worst['margin']:>8.1f}  "
-                         f"{timed:>7}  {worst['instance']}/{worst['port']}")
+            lines.append(f"{group:<10} {direction:<7} {budget:>7} {worst['figure']:>8.1f} {worst['margin']:>8.1f}  "
+                         f"{budget_min:>6} {worst_min['figure']:>8.1f} {worst_min['margin']:>8.1f}  {timed:>7}  "
+                         f"{worst['instance']}/{worst['port']} / {worst_min['instance']}/{worst_min['port']}")
             group_rows.append((group, direction, budget, f"{worst['figure']:.1f}", worst["instance"],
-                               worst["port"], f"{worst['margin']:.1f}", timed))
+                               worst["port"], f"{worst['margin']:.1f}", budget_min,
+                               f"{worst_min['figure']:.1f}", worst_min["instance"], worst_min["port"],
+                               f"{worst_min['margin']:.1f}", timed))
+            if judged and worst["margin"] < -1e-6:
+                failures.append(f"{name}: {group} {direction} setup margin {worst['margin']:.1f} ps "
+                                f"at {worst['instance']}/{worst['port']}")
+            if worst_min["margin"] < -1e-6:
+                failures.append(f"{name}: {group} {direction} hold margin {worst_min['margin']:.1f} ps "
+                                f"at {worst_min['instance']}/{worst_min['port']}")
         unbudgeted = sorted(set().union(*(entry["unbudgeted"] for _, _, entry in table)))
         if unbudgeted:
-            lines.append(f"Ports without a -max delay in the tile constraints: {' '.join(unbudgeted)}")
+            lines.append(f"Ports without a -max or -min delay in the tile constraints: {' '.join(unbudgeted)}")
         write_csv(options.build / name / "port_groups.csv",
-                  ("group", "direction", "budget_ps", "flat_ps", "instance", "port", "margin_ps", "timed"),
+                  ("group", "direction", "budget_ps", "flat_ps", "instance", "port", "margin_ps",
+                   "min_budget_ps", "flat_min_ps", "min_instance", "min_port", "min_margin_ps", "timed"),
                   group_rows)
         lines.append("")
 

@@ -128,13 +128,15 @@ if {[info exists ::env(TILE_SDC)]} {
     set direction [get_property $port direction]
     set pins [get_pins -of_objects [get_nets -of_objects $port]]
     if {[llength $pins] == 0} {
-      lappend tile_ports [list $name $direction - -]
+      lappend tile_ports [list $name $direction - - -]
     }
     foreach pin $pins {
       if {$direction eq "input" && [get_property $pin direction] eq "input"} {
-        lappend tile_ports [list $name $direction [get_full_name $pin] [get_property $pin arrival_max]]
+        lappend tile_ports [list $name $direction [get_full_name $pin] \
+                              [get_property $pin arrival_max] [get_property $pin arrival_min]]
       } elseif {$direction eq "output" && [get_property $pin direction] eq "output"} {
-        lappend tile_ports [list $name $direction [get_full_name $pin] [get_property $pin required_max]]
+        lappend tile_ports [list $name $direction [get_full_name $pin] \
+                              [get_property $pin required_max] [get_property $pin required_min]]
       }
     }
   }
@@ -298,7 +300,7 @@ report_clock_skew -hold -digits 1 >> $clocks
 # against the same register, now in each instance.
 if {[llength $tile_ports]} {
   set table [open $out_dir/ports.csv w]
-  puts $table "instance,port,direction,pin,tile_value,tile_ref_late,tile_ref_early,flat_value,flat_ref_late,flat_ref_early"
+  puts $table "instance,port,direction,pin,tile_value,tile_min,tile_ref_late,tile_ref_early,flat_value,flat_min,flat_ref_late,flat_ref_early"
   foreach instance $instances {
     set reference [get_pins -quiet $instance/$tile_ref_name]
     if {[llength $reference] != 1} {
@@ -307,8 +309,9 @@ if {[llength $tile_ports]} {
     set flat_ref_late  [get_property $reference arrival_max_rise]
     set flat_ref_early [get_property $reference arrival_min_rise]
     foreach entry $tile_ports {
-      lassign $entry port direction name tile_value
+      lassign $entry port direction name tile_value tile_min
       set flat_value -
+      set flat_min -
       if {$name ne "-"} {
         set pin [get_pins -quiet $instance/$name]
         if {[llength $pin] != 1} {
@@ -316,12 +319,14 @@ if {[llength $tile_ports]} {
         }
         if {$direction eq "input"} {
           set flat_value [get_property $pin arrival_max]
+          set flat_min   [get_property $pin arrival_min]
         } else {
           set flat_value [get_property $pin required_max]
+          set flat_min   [get_property $pin required_min]
         }
       }
-      puts $table [join [list $instance $port $direction $name $tile_value $tile_ref_late $tile_ref_early \
-                            $flat_value $flat_ref_late $flat_ref_early] ,]
+      puts $table [join [list $instance $port $direction $name $tile_value $tile_min $tile_ref_late $tile_ref_early \
+                            $flat_value $flat_min $flat_ref_late $flat_ref_early] ,]
     }
   }
   close $table
