@@ -60,7 +60,7 @@
       "+test=r1_issue",
       "+test=r2_bank",
       "+test=r3_swap",
-      "+test=edges +cases=r6_collision:r7_multirow:edges",
+      "+test=edges +cases=r6_collision:r7_multirow:edges:sparse_fill",
       "+test=r8_two_layer",
       "+test=illegal",
       "+test=reset",

@@ -416,6 +416,20 @@ def case_small(sizes, seed):
     return builder.finish(i_layout).beats(), 0
 
 
+def case_sparse_fill(sizes, seed):
+    # Only PE 0 and PE 1 hold a VN, W VNs (0, 0) and (1, 0) in VN rows 0 and
+    # 1, so the second fill pass serves PE 1 alone and must still read its
+    # row. Both columns add into O(m, 0), which needs both k rows.
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    w_layout = km.Layout("W", 0, 4, 1, 2)
+    i_layout = km.Layout("I", 0, 4, 1, 2)
+    o_layout = km.Layout("O", 0, 4, 1, 1)
+    builder.layer(1, w_layout, i_layout, o_layout, 0, [(theta(1, 1, 0, 0, 4, 0), [(0, 1, 4)])])
+    builder.write_later(0, 0, o_layout.count)
+    return builder.finish(i_layout).beats(), 0
+
+
 def case_random(sizes, seed):
     rng = random.Random(seed)
     builder = Builder(sizes, rng)
@@ -559,6 +573,7 @@ CASES = {
     "illegal": (case_illegal, 31),
     "small": (case_small, 41),
     "edges": (case_edges, 51),
+    "sparse_fill": (case_sparse_fill, 52),
     "random_1": (case_random, 101),
     "random_2": (case_random, 102),
 }
