@@ -10,6 +10,8 @@ include $(ROOT)/verify.mk
 include $(ROOT)/scripts/scan.mk
 include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/flat.mk
+include $(ROOT)/scripts/review.mk
+include $(ROOT)/scripts/handoff.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
         tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
@@ -274,10 +276,10 @@ PICTURES      := $(ROOT)/doc/pictures
 pictures: tile-final cluster-final
 	@mkdir -p $(PICTURES)
 	env LEF_FILES="$(PICTURE_LEFS) $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeregfile_128x64.lef" \
-	  DEF_FILE=$(TILE_RESULTS)/6_final.def WIRE_LAYERS="M2 M3 M4 M5 M6" IMAGE_WIDTH=700 \
+	  DEF_FILE=$(TILE_RESULTS)/6_final.def IMAGE_WIDTH=600 \
 	  IMAGE_FILE=$(PICTURES)/kmte_tile.png $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
 	env LEF_FILES="$(PICTURE_LEFS) $(TILE_VIEWS)/kmte_tile.lef" \
-	  DEF_FILE=$(CLUSTER_RESULTS)/6_final.def WIRE_LAYERS="M2 M3 M4 M5 M6 M7 M9" IMAGE_WIDTH=1100 \
+	  DEF_FILE=$(CLUSTER_RESULTS)/6_final.def IMAGE_WIDTH=800 \
 	  IMAGE_FILE=$(PICTURES)/kmte_cluster.png $(KLAYOUT) -zz -r $(ROOT)/scripts/layout_picture.py
 
 clean:

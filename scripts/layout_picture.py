@@ -2,75 +2,182 @@
 # layout_picture.py : picture of a level from DEF
 # ============================================================================
 
+import fnmatch
 import os
 
-import pya
+try:
+    import pya as db
+    lay = db
+    tl = db
+except ImportError:
+    from klayout import db, lay, tl
 
-options = pya.LoadLayoutOptions()
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+# Supply nets are left out at the reader (straps, rings and rails). Signal
+# wires are read with their net name, so that the clock can be picked out.
+options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = os.environ["LEF_FILES"].split()
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
+config.produce_special_routing = False
+config.produce_via_geometry = False
+config.produce_obstructions = False
+config.produce_blockages = False
+config.produce_fills = False
+config.produce_lef_pins = False
+config.produce_labels = False
+config.net_property_name = "net"
+config.instance_property_name = "instance"
 # The kit's cells and the blocks name a foreign GDS cell, so their LEF
-# shapes are drawn only when asked for.
+# outlines are made only when the LEF geometry is asked for.
 config.macro_resolution_mode = 1
 options.lefdef_config = config
 
-view = pya.LayoutView(True)
-view.load_layout(os.environ["DEF_FILE"], options, True)
-layout = view.active_cellview().layout()
+# Each wire of a supply net would otherwise be reported as a layer not read.
+tl.Logger.set_verbosity(-1)
+layout = db.Layout()
+layout.read(os.environ["DEF_FILE"], options)
+tl.Logger.set_verbosity(0)
+top = layout.top_cell()
+dbu = layout.dbu
+die = top.bbox()
 
-# Supply bars of the memories are pins on M4 too, across the whole macro.
-# Pin shapes longer than 2 um are dropped, which leaves the signal pins.
-longest = int(2.0 / layout.dbu)
-for index in layout.layer_indexes():
-    if layout.get_info(index).name not in ("M4.PIN", "M5.PIN"):
+# Components carry their name, vias do not. A master missing from the LEF
+# files comes in as an empty cell.
+components = [instance for instance in top.each_inst() if instance.property("instance") is not None]
+missing = sorted({instance.cell.name for instance in components if instance.cell.bbox().empty()})
+if missing:
+    raise SystemExit(f"layout_picture: no LEF outline for {' '.join(missing[:10])}")
+
+# ----------------------------------------------------------------------------
+# Cells, blocks and clock buffers
+# ----------------------------------------------------------------------------
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+# Any instance taller than a few rows is a block (a memory or a tile). Taps,
+# fill and decaps are left out, so that the cell area shows the placement.
+block_height = int(2.0 / dbu)
+physical_cells = ["DECAP*", "FILLER*", "TAPCELL*"]
+clock_cells = ["clkbuf_*", "clkload*"]
+
+cells = db.Region()
+buffers = db.Region()
+blocks = []
+for instance in components:
+    master = instance.cell.name
+    name = instance.property("instance")
+    box = instance.bbox()
+    if box.height() > block_height:
+        blocks.append((name, box))
+    elif matches(master, physical_cells):
         continue
-    for cell in layout.each_cell():
-        if cell.cell_index() == layout.top_cell().cell_index():
+    elif matches(name, clock_cells):
+        buffers.insert(box)
+    else:
+        cells.insert(box)
+cells.merge()
+buffers.merge()
+
+# ----------------------------------------------------------------------------
+# Clock nets and ports
+# ----------------------------------------------------------------------------
+# The trunk of the tree is drawn apart from its leaf and gated nets, because
+# these reach every register and would hide the trunk in one colour.
+trunk_nets = ["clk", "clknet_[0-9]*_clk"]
+clock_nets = ["clknet_*"]
+supply_nets = ["VDD", "VSS"]
+
+trunk = db.Region()
+leaves = db.Region()
+ports = db.Region()
+clock_names = set()
+for index in layout.layer_indexes():
+    layer = layout.get_info(index).name
+    if not layer.startswith("M") or layer.count(".") > 1:
+        continue
+    for shape in top.shapes(index).each():
+        net = str(shape.property("net"))
+        if layer.endswith(".PIN"):
+            if net not in supply_nets:
+                ports.insert(shape.polygon)
+        elif "." in layer:
             continue
-        shapes = cell.shapes(index)
-        bars = [shape for shape in shapes.each() if max(shape.bbox().width(), shape.bbox().height()) > longest]
-        for shape in bars:
-            shapes.erase(shape)
+        elif matches(net, trunk_nets):
+            trunk.insert(shape.polygon)
+            clock_names.add(net)
+        elif matches(net, clock_nets):
+            leaves.insert(shape.polygon)
+            clock_names.add(net)
 
-# Display
-# Cell and block outlines in grey, block bodies by their M4 obstruction, and
-# the signal pins of blocks and ports in red with a wide frame, so that the
-# pin edges still show at this scale.
-styles = {
-    "OUTLINE": (0x606060, 0x303030, 1, 0),
-    "M4.OBS":  (0x5080a0, 0x5080a0, 1, 2),
-    "M4.PIN":  (0xff3030, 0xff3030, 3, 0),
-    "M5.PIN":  (0xff3030, 0xff3030, 3, 0),
-}
-# Routed layouts show their wires under the outlines, upper layers on top.
-wire_colors = {
-    "M2": 0x203050, "M3": 0x204030, "M4": 0x303060, "M5": 0x405020,
-    "M6": 0x503050, "M7": 0x306060, "M8": 0x606020, "M9": 0x604020,
-}
-wires = {name: (wire_colors[name], wire_colors[name], 0, 0) for name in os.environ.get("WIRE_LAYERS", "").split()}
-styles = {**wires, **styles}
-view.clear_layers()
-for index in layout.layer_indexes():
-    name = layout.get_info(index).name
-    if name not in styles:
+# The trunk and the ports are widened, so that they still show at this scale.
+image_width = int(os.environ.get("IMAGE_WIDTH", "800"))
+pixel = die.width() / image_width
+trunk = trunk.sized(int(pixel / 2))
+ports = ports.sized(int(pixel))
+leaves.merge()
+
+# ----------------------------------------------------------------------------
+# Outlines and names
+# ----------------------------------------------------------------------------
+# Only the tiles are named, a memory is too narrow for its name at this scale.
+outlines = db.Region()
+labels = db.Shapes()
+for name, box in blocks:
+    outlines.insert(box)
+    if box.width() < 0.15 * die.width():
         continue
-    frame, fill, width, pattern = styles[name]
-    properties = pya.LayerProperties()
-    properties.source_layer_index = index
-    properties.source_cellview = 0
+    label = db.Text(name, db.Trans(box.center() - db.Point()))
+    label.size = box.height() // 8
+    label.font = 2
+    label.halign = db.Text.HAlignCenter
+    label.valign = db.Text.VAlignCenter
+    labels.insert(label)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# Drawn bottom to top: blocks, cell area, clock leaves, clock buffers, clock
+# trunk, ports, names and the die edge.
+styles = [
+    ("BLOCKS",  outlines,       0xd0d0d0, 0x1c2024, 0),
+    ("CELLS",   cells,          0x5a7090, 0x5a7090, 0),
+    ("LEAVES",  leaves,         0x8a5418, 0x8a5418, 0),
+    ("BUFFERS", buffers,        0xff9020, 0xff9020, 0),
+    ("TRUNK",   trunk,          0xffd040, 0xffd040, 0),
+    ("PORTS",   ports,          0xff3030, 0xff3030, 0),
+    ("LABELS",  labels,         0xffffff, 0xffffff, 0),
+    ("DIE",     db.Region(die), 0x808080, 0x000000, 1),
+]
+picture = db.Layout()
+picture.dbu = dbu
+canvas = picture.create_cell(top.name)
+for number, (name, shapes, frame, fill, pattern) in enumerate(styles):
+    canvas.shapes(picture.layer(number + 1, 0, name)).insert(shapes)
+
+view = lay.LayoutView()
+view.set_config("background-color", "#000000")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "2")
+view.set_config("text-lazy-rendering", "false")
+view.set_config("text-color", "#ffffff")
+view.show_layout(picture, False)
+view.clear_layers()
+for number, (name, shapes, frame, fill, pattern) in enumerate(styles):
+    properties = lay.LayerProperties()
+    properties.source = f"{number + 1}/0"
     properties.frame_color = frame
     properties.fill_color = fill
-    properties.width = width
+    properties.width = 1
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 
-view.set_config("background-color", "#000000")
 view.max_hier()
 view.zoom_fit()
-
-box = layout.top_cell().dbbox()
-width = int(os.environ["IMAGE_WIDTH"])
-height = int(width * box.height() / box.width())
-view.save_image(os.environ["IMAGE_FILE"], width, height)
+image_height = round(image_width * die.height() / die.width())
+view.save_image_with_options(os.environ["IMAGE_FILE"], image_width, image_height, 1, 2, 0, die.to_dtype(dbu), False)
+print(f"{os.environ['IMAGE_FILE']}: {image_width} x {image_height} px, {len(blocks)} blocks, "
+      f"{cells.area() * dbu * dbu:.0f} um2 of cells, {len(clock_names)} clock nets")

@@ -1,0 +1,471 @@
+.. ============================================================================
+.. integration.rst : chip integration notes for the cluster
+.. ============================================================================
+
+===================================
+Kanab-MTE cluster integration notes
+===================================
+
+1 Design
+========
+
+The cluster (``kmte_cluster``) is a hard block of 555.984 um by 297.0 um in
+ASAP7 with one clock, ``clk``, at 943 ps. It contains eight instances of one
+hardened tile (``kmte_tile``, 128.52 um square) in two rows of four, and the
+top logic in a spine between the rows. The chip meets it at the west edge,
+where the network port, reset, status, scan and clock pins are, and at the
+M9 supply mesh.
+
+The geometry in these notes is that of flow/common/geometry.mk and the two
+level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk),
+which give the tile its new 128.52 um outline. The measured figures come from
+the latest recorded runs, which were made on the previous 126.36 um outline:
+tile run 27, cluster run L, flat timing run flat 3 and sign-off runs 7 to 9
+(runs/runs.rst, runs/signoff.csv). They are kept in separate tables, to be
+replaced from the first runs on the new outline. Figures that rest on the
+memories' abstract, typical-only views are estimates (section 10).
+
+2 Floorplan
+===========
+
+2.1 Outline
+-----------
+
+The outlines of both levels are given in the table below.
+
+======================  ==============================================================
+Item                    Size
+======================  ==============================================================
+Cluster die             555.984 x 297.0 um, 165,127 um2
+Cluster core            x = 1.08 to 554.904 um, full height
+Tile outline            128.52 x 128.52 um
+Tile core               124.2 um square at (2.16, 2.16), 2300 sites by 460 rows
+Tile pitch              138.672 um, which leaves 10.152 um channels
+West strip              10.368 um from the die edge to the first tile column
+East margin             1.08 um from the last tile column to the die edge
+Spine                   39.96 um, from y = 128.52 um to y = 168.48 um
+======================  ==============================================================
+
+2.2 Tile placement
+------------------
+
+Tile t sits in column t mod 4 from the west. Tiles 0 to 3 form the south row
+in orientation R0, and tiles 4 to 7 form the north row, flipped about the
+horizontal axis (MX), so that each tile faces the spine with its pin edge. The
+flip keeps x, so the pins and supply shapes of both rows stand at the same x.
+Origins lie on a 0.432 um grid in x and a 2.16 um grid in y, where the tile
+pins and rows fall on the top's tracks and rows in both orientations.
+
+The placement that flow/kmte_cluster/macros.tcl makes is given in the table
+below, as the lower left corner of each instance.
+
+==========  =====  ===========  =========  =========  ============
+Instance    Row    Orientation  x (um)     y (um)     Pin edge y
+==========  =====  ===========  =========  =========  ============
+u_tile_0    south  R0            10.368      0.0      128.52
+u_tile_1    south  R0           149.040      0.0      128.52
+u_tile_2    south  R0           287.712      0.0      128.52
+u_tile_3    south  R0           426.384      0.0      128.52
+u_tile_4    north  MX            10.368    168.48     168.48
+u_tile_5    north  MX           149.040    168.48     168.48
+u_tile_6    north  MX           287.712    168.48     168.48
+u_tile_7    north  MX           426.384    168.48     168.48
+==========  =====  ===========  =========  =========  ============
+
+The tiles are placed FIRM, and the top grid keeps a halo of 0.5 um around
+each of them (flow/kmte_cluster/pdn.tcl).
+
+3 Pins
+======
+
+3.1 Cluster pins
+----------------
+
+Every signal pin of the cluster is on the west edge. ``clk`` is on M4, 1.0 um
+above the southwest corner. The other 545 pins lie within the spine's height,
+from y = 129.02 um to y = 167.98 um, on M4 and M6 at least one track apart
+(flow/kmte_cluster/pins.tcl). Their order is left to the pin placer, so their
+positions are read from the cluster layout (GDS or DEF). The ports themselves
+are given in doc/interface.rst, section 2.
+
+The port delays of the cluster constraints are given in the table below. Each
+is a ``-max`` delay with a ``-min`` of 0, counted from the clock at a cluster
+register near the mean clock arrival (section 5). Inputs are driven by
+BUFx2_ASAP7_75t_R and ``clk`` by BUFx4_ASAP7_75t_R.
+
+==================================================  =====  =========  ========  =====
+Ports                                               Mode   Direction  Delay     Load
+==================================================  =====  =========  ========  =====
+in_valid, in_last, in_data, out_ready, out_credit   func   input      380 ps
+in_ready, in_credit, out_valid, out_last, out_data  func   output     380 ps    4 fF
+status_idle, status_error, status_code              func   output     470 ps    10 fF
+rst_n, scan_in                                      func   input      377.2 ps
+scan_out                                            func   output     377.2 ps  10 fF
+scan_en, scan_in                                    shift  input      4000 ps
+scan_out                                            shift  output     4000 ps   10 fF
+Functional ports, held by the tester                shift  both       4000 ps   10 fF
+==================================================  =====  =========  ========  =====
+
+``scan_en`` and ``scan_mode`` are held at 0 in the func mode, and
+``scan_mode`` at 1 in the shift mode.
+
+3.2 Tile pins
+-------------
+
+All tile pins are on the pin edge, which is the north edge in tile
+coordinates and faces the spine in both rows. Signal pins are on M5 at the
+edge. ``clk`` is in the middle of the edge, 64.26 um from the west edge, with
+2.0 um kept free on each side of it and 3.0 um at each corner. The other
+groups follow each other from west to east in the order of the table below,
+each bus least significant bit first. Each group gets a stretch of the edge in
+proportion to its pin count (flow/kmte_tile/pins.tcl), and the pin placer
+puts its pins on M5 tracks inside it. In run 27 the pins of each group were
+packed at the 0.096 um track pitch within its stretch, so the exact positions
+are read from the tile LEF.
+
+==========  =====================================  =====  ==================
+Group       Pins, west to east                     Count  Stretch (um)
+==========  =====================================  =====  ==================
+Reset       rst_n                                  1        3.000 to   3.436
+Descriptor  desc_valid, desc_data, desc_ready      68       3.436 to  33.066
+Load        ld_valid, ld_first, ld_data, ld_ready  67      33.066 to  62.260
+Clock       clk                                    1       64.26
+Drain       dr_valid, dr_last, dr_data, dr_ready   67      66.260 to 119.199
+Status      sts_idle, sts_error                    2      119.199 to 120.779
+Scan        scan_en, scan_mode, scan_in, scan_out  6      120.779 to 125.520
+==========  =====================================  =====  ==================
+
+In the cluster, the pins of the south row stand at y = 128.52 um and those of
+the north row at y = 168.48 um, at the tile's origin x plus the position
+above. The tile ports are given in doc/interface.rst, section 6.
+
+4 Clock
+=======
+
+4.1 Entry and distribution
+--------------------------
+
+The clock enters at ``clk`` in the southwest corner. Both constraint sets
+assume that the chip drives it through BUFx4_ASAP7_75t_R or stronger. The
+cluster's tree runs north in the west strip to the spine and east along the
+spine, built of SLVT buffers from BUFx2 to BUFx16f with a BUFx16f root. Its
+sinks are the spine's registers and the eight tile ``clk`` pins. Each tile
+view carries the insertion delay of the tile (section 4.2), so the tree reaches
+each tile pin that much earlier than the spine's registers.
+
+The clock arrival at every flop and memory clock pin, counted from the cluster
+``clk`` pin, is given in the table below for the slow corner (flat 3, cluster
+run L with tile run 27 in all eight instances, runs/flat_timing.rst).
+
+==========  ======  ==============  ============
+Sinks       Count   Earliest (ps)   Latest (ps)
+==========  ======  ==============  ============
+Top flops    8,878  429.3           487.2
+Tile flops  67,720  442.3           481.1
+Memories        96  445.1           478.4
+==========  ======  ==============  ============
+
+The latest arrival is 487.2 ps at SS and 331.2 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 57.9 ps at SS and 42.3 ps at FF,
+against 100 ps (flat 3). For the chip's clock tree the cluster ``clk`` pin is
+one sink, with 429.3 ps to 487.2 ps of latency behind it at SS.
+
+4.2 Tile insertion delay
+------------------------
+
+The tile views give the insertion delay from the tile's ``clk`` pin to its
+registers and memories as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The rising-edge values at a clock transition of 20 ps at the pin are given in
+the table below, from the views of tile run 27 (``make tile-abstract``). From
+0 ps to 40 ps of transition they grow by about 7 ps at SS.
+
+=========  ==================  ==========  =========
+Corner     Conditions          Early (ps)  Late (ps)
+=========  ==================  ==========  =========
+slow       SS, 0.63 V, 100 C   151.6       182.6
+fast       FF, 0.77 V, 0 C      93.8       117.9
+typical    TT, 0.70 V, 25 C    114.4       139.6
+=========  ==================  ==========  =========
+
+The tile tree is built with a skew bound of 40 ps, which leaves 60 ps of the
+cluster's 100 ps to the top (runs/tile_route.rst).
+
+5 Tile port budgets
+===================
+
+One tile constraint set (constraints/kmte_tile.sdc for the func mode,
+constraints/kmte_tile.shift.sdc for shift) holds for all eight placed tiles.
+Every functional input is registered at the tile pin and every output leaves a
+flop, so each port is one register-to-register path to a station register in
+the spine. In the func mode the top takes 55% of the period (519 ps) as the
+``-max`` delay of every port group, and the tile keeps 424 ps for its
+side. The ``-min`` delay is 0, inputs are driven by BUFx2_ASAP7_75t_R and
+outputs load 10 fF. ``scan_en`` and ``scan_mode`` are held at 0. In the shift
+mode each group gets 40% of the 10 ns period (4000 ps), and ``scan_mode`` is
+held at 1.
+
+The delays count from the clock at one tile register that the procedure
+``at_mean_arrival`` picks nearest the mean clock arrival, not from the ``clk``
+pin. The procedure comes from the sign-off command's SDC library, which any
+timing session that reads these constraint sets must load.
+
+The budget of each port group and its worst flat figure over the eight
+instances are given in the table below, in ps, for the func mode at SS. The
+flat figure is the ``-max`` delay that gives the port's first or last cell in
+the tile the arrival or required time it has in the flat cluster
+(runs/flat_timing.rst, section 1). The figures before the rebudget are those of
+flat 3, which the one rebudget of the tile constraints is to use. A negative
+margin means that the top takes more than its share in that instance, although
+the flat path meets.
+
+=========  =========  ======  ======  ======  ========  ==============================
+Group      Direction  Budget  Before  Margin  Instance  After the rebudget
+=========  =========  ======  ======  ======  ========  ==============================
+desc       input      519     492.4    +26.6  u_tile_7  see runs/flat_timing.rst
+desc       output     519     450.4    +68.6  u_tile_7  see runs/flat_timing.rst
+ld         input      519     588.8    -69.8  u_tile_4  see runs/flat_timing.rst
+ld         output     519     453.1    +65.9  u_tile_7  see runs/flat_timing.rst
+dr         input      519     507.9    +11.1  u_tile_7  see runs/flat_timing.rst
+dr         output     519     518.0     +1.0  u_tile_0  see runs/flat_timing.rst
+rst_n      input      519     205.0   +314.0  u_tile_6  see runs/flat_timing.rst
+sts        output     519     375.2   +143.8  u_tile_7  see runs/flat_timing.rst
+scan_in    input      519     629.9   -110.9  u_tile_4  see runs/flat_timing.rst
+scan_out   output     519     522.8     -3.8  u_tile_5  see runs/flat_timing.rst
+=========  =========  ======  ======  ======  ========  ==============================
+
+The 23 unread descriptor bits have no cell behind them and are not timed. The
+scan inputs come from the top's lockup latches, which pass their data half a
+cycle late by design, so their func figure says nothing about shift. In the
+shift mode of flat 3 every group but ``scan_en`` meets its 4000 ps by more
+than 3 ns, and ``scan_en``, which fans out to every scan flop and clock gate,
+reads 5281.6 ps. Flat 3 meets setup at SS with a worst slack of 0.0 ps, and
+hold with +38.8 ps at SS and +15.5 ps at FF, in both modes. The budget misses
+stand in signoff/pending until the rebudgeted set holds in all eight contexts.
+
+6 Reset
+=======
+
+``rst_n`` resets the whole cluster, which has one clock domain. It is
+asserted asynchronously and released through a two-flop synchronizer, and a
+pipeline of equal depth takes the released reset to the eight tiles and to
+the top logic, so all of them leave reset on the same cycle. The tile
+``rst_n`` pins are synchronous and are driven only by that pipeline. While
+``scan_mode`` is high the synchronized reset is held released, so ``rst_n``
+has no effect during test.
+
+What the router sees around a reset is given in the table below
+(doc/interface.rst, sections 2.1 to 2.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Event
+     - Cluster
+     - Router and program
+   * - ``rst_n`` falls
+     - ``in_ready``, ``in_credit`` and ``out_valid`` are low from the first
+       clock edge after it until the synchronized reset ends. Every queue,
+       buffer and counter is cleared.
+     - Takes a low ``in_ready`` as a reset of the cluster, drops the ingress
+       credits it holds and abandons the packets it was sending and receiving.
+   * - Reset ends
+     - ``in_ready`` rises and stays high. The cluster returns 8 ingress
+       credits, one per cycle, then one for every beat that leaves its packet
+       buffer. The egress credit counter starts at 0.
+     - Grants its egress credits again.
+   * - First cycle after reset
+     - Takes a beat in the first cycle in which ``in_ready`` is high and the
+       router holds a returned credit. Raises ``out_valid`` only after an
+       egress credit has arrived.
+     - Starts with a new packet.
+   * - Contents
+     - Streaming and stationary buffers keep their contents, which are
+       undefined to a program. Every output sum reads as 0 until it is
+       accumulated, and ``status_error`` and ``status_code`` are cleared.
+     - A program loads the buffers again before it reads them.
+
+No port takes a transfer while the logic behind it is in reset, because
+``in_ready`` is low for the whole reset and ``out_valid`` waits for a credit
+granted after it.
+
+7 Scan
+======
+
+Each tile has two scan chains and the cluster has eight. Cluster chain n
+enters at ``scan_in[n]``, passes a lockup latch into ``u_tile_n``, runs
+through tile chain 0 and tile chain 1, leaves through a second lockup latch
+and then runs west through its share of the spine's scan flops to
+``scan_out[n]`` (flow/kmte_cluster/scan_stitch.tcl). The latches
+(DLLx1_ASAP7_75t_L, named ``scan_lockup_in_n`` and ``scan_lockup_out_n``) sit
+beside the tile pins and are open while the clock is low, so the tile's later
+clock cannot take a bit that the top is still holding. Shift runs at 100 MHz
+with ``scan_en`` and ``scan_mode`` high.
+
+Every scan flop is an SDFH whose QN output drives the next SI, so each flop
+inverts and a chain of odd length inverts its stream. The latches do not
+invert. Inside the tile each chain takes one half of the scan flops sorted from
+west to east, and snakes down and up through eight columns, so it starts and
+ends at the pin edge (flow/common/scan_stitch.tcl). The order follows
+placement and changes from run to run, so it is read from the hand-off
+netlists. No scan DEF is written.
+
+The chains are given in the table below (``make scan-shift`` on tile run 27
+and cluster run L, runs/scan_shift.rst). All ten chains flushed with their
+traced length and polarity.
+
+=========  ==========  ===========  ==========  =========
+Level      Chains      Spine flops  Length      Inverting
+=========  ==========  ===========  ==========  =========
+tile       0                        4,233       yes
+tile       1                        4,232       no
+cluster    0 to 3      1,110        9,575       yes
+cluster    4 to 7      1,109        9,574       no
+=========  ==========  ===========  ==========  =========
+
+A full load therefore takes 9,575 shift cycles (95.75 us at 100 MHz). The
+reset synchronizer's two flops are not scan flops.
+
+8 Power
+=======
+
+8.1 Supply pins and straps
+--------------------------
+
+The tile brings VDD and VSS on its horizontal M6 straps. Each strap is cut
+into shapes centred on the parent's M7 straps of its net
+(flow/kmte_tile/pin_segments.tcl), so that the current of each shape enters at
+a via in the cluster's drop analysis. The tile therefore expects the M7 straps
+of its parent at fixed places relative to its west edge, as the table
+below gives (flow/common/geometry.mk).
+
+=========================  ========================================================
+Item                       Value
+=========================  ========================================================
+Tile supply pins           VDD and VSS on M6, 0.288 um wide, one pair every 5.4 um
+Parent straps              M7, vertical, 0.544 um wide
+Strap pitch                10.667 um, one VSS and one VDD strap in each
+First VSS strap            centre 5.0 um east of the tile's west edge
+VDD strap                  centre 1.024 um east of each VSS strap
+Pin shapes                 one per crossing, 276 per net in run 27
+Vias M6 to M7              arrays with a 78 nm cut pitch
+=========================  ========================================================
+
+In the cluster the first VSS strap has its centre at x = 4.701 um, 3.621 um
+from the core's west edge (flow/kmte_cluster/pdn.tcl), and the straps repeat
+every 10.667 um across the die. Thirteen pitches make 138.671 um, 1 nm short of
+the tile pitch, so the straps stand 1, 2 and 3 nm from the shapes of the tiles
+in columns 1, 2 and 3. A parent that places the tile at other x positions must
+keep its M7 straps at these places relative to each tile, or the tile must be
+built again with the ``KMTE_SUPPLY_*`` settings of geometry.mk.
+
+The top grid also has M1 and M2 followpins in the spine and channels, M8
+(horizontal) and M9 (vertical) straps 1.6 um wide every 12.5 um for each net,
+and its supply pins on M9.
+
+8.2 Bumps and the drop split
+----------------------------
+
+The static drop limit of 3% is shared between the levels, because their drops
+add. The tile has 0.5% (3.5 mV at 0.7 V) and the top grid 2.5% (17.5 mV), as
+signoff/kmte_tile.limits.toml and signoff/kmte_cluster.limits.toml set them
+(doc/spec.rst, section 7). The cluster's drop analysis feeds the grid from an
+assumed bump array, which scripts/bump_sources.tcl turns into the feed points
+of signoff/kmte_cluster.bumps.toml (``make bump-sources``). The assumption is
+given in the table below. A chip bump map that is coarser, or aligned
+otherwise, voids the drop figures until the cluster is analysed again with
+feed points from that map.
+
+=========================  ===============================================================
+Item                       Assumption
+=========================  ===============================================================
+Pads                       16 um square, on M9
+Pitch                      50 um for each rail, in both directions
+VSS pads                   25 um from the VDD pads in x and in y
+Alignment                  first VDD column on the first VDD M9 strap, first row at 25 um
+Feed points                on each M9 strap of the pad's net under the pad, 2 um apart
+Committed feed points      66 VDD pads (528 points) and 55 VSS pads (440 points)
+=========================  ===============================================================
+
+The committed points lie on the M9 straps of run L, whose first VDD strap is
+at x = 9.28 um. They are taken from the cluster's floorplan database, so they
+must be written again once the cluster is floorplanned on the new outline.
+
+The drops measured by the sign-off command on the sustained workload's activity
+at the typical corner are given in the table below. The cluster's analysis
+counts each tile at the power of the tile's sign-off run, fed at its pin shapes.
+
+=========  ======  =========  =========  =========================================
+Level      Share   VDD        VSS        Run
+=========  ======  =========  =========  =========================================
+Tile       0.5%    0.39%      0.40%      sign-off 7, tile run 27
+Top        2.5%    0.77%      0.98%      sign-off 9, cluster run L
+Sum        3%      1.16%      1.38%
+=========  ======  =========  =========  =========================================
+
+The power behind them is 78.8 mW a tile, of which 63.4 mW are memories
+(sign-off 5 and 7), and 637.5 mW for the cluster (sign-off 8, cluster run K).
+
+9 Routing layers
+================
+
+The layers that each level uses, and those that it leaves to its parent, are
+given in the table below (flow/kmte_tile/config.mk,
+flow/kmte_cluster/config.mk, the pdn.tcl of each level).
+
+=========  ==========  ==========  ===========================  ======================  ==============
+Level      Signals     Clock       Power                        Pins                    Left free
+=========  ==========  ==========  ===========================  ======================  ==============
+Tile       M2 to M6    M4 to M6    M1, M2 rails, M5, M6 straps  M5 signals, M6 supply   M7 and above
+Cluster    M2 to M7    M4 to M7    M1, M2 rails, M7, M8, M9     M4, M6 signals, M9      none to M9
+=========  ==========  ==========  ===========================  ======================  ==============
+
+The tile abstract blocks M1 to M6 over the whole outline, so the top crosses a
+tile only on M7, between its straps, and all east-west buses of the top run
+in the spine on M2, M4 and M6. Chip wiring over the cluster is not planned,
+because its M8 and M9 carry the supply mesh to the bumps.
+
+10 Estimates
+============
+
+The kit's memories (fakeram7_256x32 and fakeregfile_128x64) have an abstract
+LEF and a typical Liberty view only, and no layout. The figures in the table
+below rest on those views and are estimates.
+
+===================================  ==============================================================
+Figure                               Reason
+===================================  ==============================================================
+Memory paths at SS and FF            The typical view, derated by 10% each way in the tile constraints
+Tile insertion delay (section 4.2)   Memory clock pin loads from the typical view
+Power, 78.8 mW a tile, 637.5 mW      The specification's 3 and 4 mW a memory on top of the view's power
+Static drop (section 8.2)            That power, and the memories' abstract supply pins
+DRC and LVS inside the memories      The GDS holds the memories as empty cells
+===================================  ==============================================================
+
+11 Hand-off views
+=================
+
+``make handoff`` builds the views below from the routed databases into
+build/handoff (``HANDOFF_DIR``), after ``tile-final``, ``tile-abstract`` and
+``cluster-final``. MANIFEST.txt beside them gives the size and SHA-256 of each
+file and the commit (``git describe --always --dirty``). The target fails when
+any view is missing or empty. The inputs can be pointed at another build with
+``HANDOFF_TILE_DIR``, ``HANDOFF_CLUSTER_DIR`` and ``HANDOFF_TILE_VIEWS``.
+
+=============================================  ===============================================================
+File                                           Content
+=============================================  ===============================================================
+kmte_cluster.gds                               Cluster layout, with the tile layout merged in
+kmte_tile.gds                                  Tile layout
+kmte_tile.lef                                  Tile abstract
+kmte_tile_slow.lib, kmte_tile_fast.lib         Tile timing views at SS and FF
+kmte_tile_typical.lib                          Tile timing view at TT
+kmte_cluster.v, kmte_tile.v                    Routed netlists with the scan ports, without taps, fill and decaps
+kmte_cluster.spef, kmte_tile.spef              Extracted parasitics
+kmte_cluster.sdc, kmte_cluster.shift.sdc       Cluster constraints, func and shift modes
+kmte_tile.sdc, kmte_tile.shift.sdc             Tile constraints, func and shift modes
+=============================================  ===============================================================
+
+The kit's extraction rules have one corner, so each level has one SPEF, which
+serves the slow, fast and typical timing alike. The cluster netlist
+instantiates ``kmte_tile``, which the tile netlist defines.

@@ -1,0 +1,43 @@
+# ============================================================================
+# review.mk : worst paths of both routed levels
+# ============================================================================
+
+PATHS_DIR          ?= $(BUILD)/paths
+PATHS_TILE_DB      ?= $(call results,kmte_tile)/6_final.odb
+PATHS_TILE_SPEF    ?= $(call results,kmte_tile)/6_final.spef
+PATHS_CLUSTER_DB   ?= $(call results,kmte_cluster)/6_final.odb
+PATHS_CLUSTER_SPEF ?= $(call results,kmte_cluster)/6_final.spef
+PATHS_TILE_VIEWS   ?= $(BUILD)/kmte_tile/abstract
+PATHS_COUNT        ?= 5
+
+# Setup at the slow corner and hold at the fast corner, functional mode. Each
+# session reads the Liberty of one corner only, so that no view mixes corners.
+PATHS_SESSIONS := kmte_tile_slow_setup kmte_tile_fast_hold kmte_cluster_slow_setup kmte_cluster_fast_hold
+
+paths_word   = $(word $(2),$(subst _, ,$(1)))
+paths_level  = $(call paths_word,$(1),1)_$(call paths_word,$(1),2)
+paths_corner = $(call paths_word,$(1),3)
+paths_check  = $(call paths_word,$(1),4)
+paths_libs   = $(if $(filter slow,$(call paths_corner,$(1))),$(SLOW_LIBS),$(FAST_LIBS)) \
+               $(if $(filter kmte_tile,$(call paths_level,$(1))),$(TILE_MACRO_LIBS), \
+                 $(PATHS_TILE_VIEWS)/kmte_tile_$(call paths_corner,$(1)).lib)
+paths_db     = $(if $(filter kmte_tile,$(call paths_level,$(1))),$(PATHS_TILE_DB),$(PATHS_CLUSTER_DB))
+paths_spef   = $(if $(filter kmte_tile,$(call paths_level,$(1))),$(PATHS_TILE_SPEF),$(PATHS_CLUSTER_SPEF))
+
+.PHONY: paths $(addprefix paths-,$(PATHS_SESSIONS))
+
+paths: $(addprefix paths-,$(PATHS_SESSIONS))
+	@{ printf '%-13s %-6s %-6s %9s %7s %9s %7s  %s\n' level corner check worst stages "no lockup" stages \
+	    "worst path without a lockup latch"; \
+	  cat $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).summary); } > $(PATHS_DIR)/summary.txt
+	@cat $(PATHS_DIR)/summary.txt
+
+$(addprefix paths-,$(PATHS_SESSIONS)): paths-%:
+	@mkdir -p $(PATHS_DIR) && rm -f $(PATHS_DIR)/$*.txt $(PATHS_DIR)/$*.summary
+	@$(call PNR_RUN,$(ROOT)/scripts/worst_paths.tcl, \
+	  LEVEL=$(call paths_level,$*) CORNER=$(call paths_corner,$*) CHECK=$(call paths_check,$*) \
+	  LIB_FILES="$(strip $(call paths_libs,$*))" DATABASE=$(call paths_db,$*) SPEF_FILE=$(call paths_spef,$*) \
+	  SDC_FILE=$(ROOT)/constraints/$(call paths_level,$*).sdc PATH_COUNT=$(PATHS_COUNT) \
+	  OUT_FILE=$(PATHS_DIR)/$*.txt) \
+	  > $(PATHS_DIR)/$*.log 2>&1 || { grep -E 'PATHS-ERROR|^Error' $(PATHS_DIR)/$*.log || tail -3 $(PATHS_DIR)/$*.log; exit 1; }
+	@echo "$*: $(PATHS_DIR)/$*.txt"
