@@ -35,40 +35,40 @@ set_case_analysis 0 [get_ports scan_mode]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# Every budget counts from the clock at one tile register, as the top's
+# station registers see it. The values come from flat timing of the cluster
+# through its routed tiles (flat 4): the worst figure of a group over the
+# eight instances plus 60 ps for -max, and its worst hold figure at SS or FF
+# less 25 ps for -min, both rounded outwards to 5 ps.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set ::outside [at_mean_arrival clk]
 
-# Each port is one register-to-register path to the top's station register.
-# The top takes 55% of the period (519 ps), the tile keeps 424 ps for its pin wiring.
-set port_budget [expr {round(0.55 * $period)}]
+proc input_budget {max min ports} {
+  set ports [get_ports $ports]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ports
+  set_input_delay  {*}$::outside -max $max $ports
+  set_input_delay  {*}$::outside -min $min $ports
+}
 
-# Descriptor, load and drain
-set inputs  [get_ports {desc_valid desc_data[*] ld_valid ld_first ld_data[*] dr_ready}]
-set outputs [get_ports {desc_ready[*] ld_ready dr_valid dr_last dr_data[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
-set_input_delay  {*}$outside -max $port_budget $inputs
-set_input_delay  {*}$outside -min 0            $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0            $outputs
+proc output_budget {max min ports} {
+  set ports [get_ports $ports]
+  set_load 10 $ports
+  set_output_delay {*}$::outside -max $max $ports
+  set_output_delay {*}$::outside -min $min $ports
+}
 
-# Reset and status
-set inputs  [get_ports rst_n]
-set outputs [get_ports {sts_idle sts_error}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
-set_input_delay  {*}$outside -max $port_budget $inputs
-set_input_delay  {*}$outside -min 0            $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0            $outputs
+#               -max  -min  ports
+input_budget    460     0  {desc_valid desc_data[*]}
+output_budget   525     0  {desc_ready[*]}
+input_budget    630    25  {ld_valid ld_first ld_data[*]}
+output_budget   520    -5  {ld_ready}
+input_budget    495    35  {dr_ready}
+output_budget   540   -25  {dr_valid dr_last dr_data[*]}
+input_budget    235     5  {rst_n}
+output_budget   470   -10  {sts_idle sts_error}
+input_budget    700    55  {scan_in[*]}
+output_budget   615     0  {scan_out[*]}
 
-# Scan. scan_en and scan_mode are not registered: they fan out to every scan
-# flop and clock gate, and keep the common budget until the rebudget.
-set inputs  [get_ports {scan_en scan_mode scan_in[*]}]
-set outputs [get_ports {scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
-set_input_delay  {*}$outside -max $port_budget $inputs
-set_input_delay  {*}$outside -min 0            $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0            $outputs
+# scan_en and scan_mode are held by case analysis above. They keep the budget
+# of the scan inputs so that no port is left unconstrained.
+input_budget    700    55  {scan_en scan_mode}

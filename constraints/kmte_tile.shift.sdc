@@ -35,26 +35,40 @@ set_case_analysis 1 [get_ports scan_mode]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
+# Budgets from flat timing of the cluster through its routed tiles (flat 4),
+# as in the functional constraints. The functional ports keep their
+# functional budgets. The scan data pass the top's lockup latches, which open
+# half a period after the edge, and scan_en comes through the top's own
+# budget and its fanout tree.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set port_budget [expr {round(0.40 * $period)}]
+set ::outside [at_mean_arrival clk]
+
+proc input_budget {max min ports} {
+  set ports [get_ports $ports]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ports
+  set_input_delay  {*}$::outside -max $max $ports
+  set_input_delay  {*}$::outside -min $min $ports
+}
+
+proc output_budget {max min ports} {
+  set ports [get_ports $ports]
+  set_load 10 $ports
+  set_output_delay {*}$::outside -max $max $ports
+  set_output_delay {*}$::outside -min $min $ports
+}
 
 # Scan chains and enable
-set inputs  [get_ports {scan_en scan_in[*]}]
-set outputs [get_ports {scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
-set_input_delay  {*}$outside -max $port_budget $inputs
-set_input_delay  {*}$outside -min 0            $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0            $outputs
+#               -max  -min  ports
+input_budget   5345   290  {scan_en}
+input_budget   5140    55  {scan_in[*]}
+output_budget  5145     0  {scan_out[*]}
 
 # Functional ports, held by the tester
-set inputs  [get_ports {rst_n desc_valid desc_data[*] ld_valid ld_first ld_data[*] dr_ready}]
-set outputs [get_ports {desc_ready[*] ld_ready dr_valid dr_last dr_data[*] sts_idle sts_error}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
-set_input_delay  {*}$outside -max $port_budget $inputs
-set_input_delay  {*}$outside -min 0            $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0            $outputs
+input_budget    460     0  {desc_valid desc_data[*]}
+output_budget   525     0  {desc_ready[*]}
+input_budget    630    25  {ld_valid ld_first ld_data[*]}
+output_budget   520    -5  {ld_ready}
+input_budget    495    35  {dr_ready}
+output_budget   540   -25  {dr_valid dr_last dr_data[*]}
+input_budget    235     5  {rst_n}
+output_budget   470   -10  {sts_idle sts_error}

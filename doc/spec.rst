@@ -201,32 +201,85 @@ synchronized reset released during shift. ``scan_en`` and ``scan_mode`` are not
 registered at the tile pins, because a registered scan enable would capture on
 the first shift edge.
 
+5.1 Tile port budgets
+---------------------
+
+The tile is closed alone on its own constraints, so each tile port carries a
+budget: the share of the period that the top takes on the path between the
+tile pin and the top's station register. Every budget counts from the clock
+at one tile register, the register that ``at_mean_arrival`` finds nearest the
+mean clock arrival, because the top's tree reaches that register and the
+station registers at about the same time. An input budget is the latest
+(``-max``) and earliest (``-min``) arrival at the pin after that clock, and an
+output budget the time that the top needs after the pin before its register
+captures (``-max``) or may change (``-min``).
+
+The first set gave every port 55% of the period (519 ps) and an earliest
+arrival of 0. It was set once more from flat timing of the cluster through
+its routed tiles on the 54% outline (flat 4 in runs/flat_timing.rst): each
+group's ``-max`` budget is the worst figure of its eight instances at SS plus
+60 ps, and each ``-min`` budget is the group's worst hold figure at SS or FF
+less 25 ps, both rounded outwards to 5 ps. The 60 ps cover the largest rise of
+a group's worst figure between two routed cluster runs (the reset input rose
+by 52.7 ps from flat 1 to flat 3). The 25 ps are the 20 ps margin that hold
+repair works to plus 5 ps. The budgets are given in the table below, in ps.
+
+========================================== ========= ======== ======== ========= =========
+Ports                                      Direction func max func min shift max shift min
+========================================== ========= ======== ======== ========= =========
+``desc_valid``, ``desc_data``              input     460      0        460       0
+``desc_ready``                             output    525      0        525       0
+``ld_valid``, ``ld_first``, ``ld_data``    input     630      25       630       25
+``ld_ready``                               output    520      -5       520       -5
+``dr_ready``                               input     495      35       495       35
+``dr_valid``, ``dr_last``, ``dr_data``     output    540      -25      540       -25
+``rst_n``                                  input     235      5        235       5
+``sts_idle``, ``sts_error``                output    470      -10      470       -10
+``scan_in``                                input     700      55       5140      55
+``scan_out``                               output    615      0        5145      0
+``scan_en``                                input     held     held     5345      290
+========================================== ========= ======== ======== ========= =========
+
+Scan data are timed in the func mode as well. No register of the tile
+captures them there, since ``scan_en`` is held low, but their paths are short,
+so a budget costs nothing and no exception is needed. The scan data reach the
+tile through the top's lockup latches, which pass them half a period after
+the edge, and the shift budgets of the scan ports therefore lie above half of
+the 10 ns shift period. ``scan_en`` and ``scan_mode`` are held by case
+analysis in the func mode and keep the scan inputs' budget there, so that no
+port is unconstrained.
+
 6 Floorplan
 ===========
 
 6.1 Tile
 --------
 
-The tile outline follows from the synthesized size and the 54% utilization,
-which counts standard cells and macros over the core. The plan estimated
-25,000 cells and 3,000 um2 of cells. The RTL synthesizes to about 31,500 cells
-and 4,900 um2 (runs/tile_first_placement.rst), and the outline was derived
-again from that figure, as the table below shows.
+The tile outline follows from the placed size of the frozen RTL and the 54%
+utilization, which counts standard cells and macros over the core. The first
+outline was sized from the synthesized netlist with 12% growth allowed for
+repair and the clock tree. The routed tile of run 27 grew by 18% instead and
+used 56.0% of that core, so the outline was derived again from run 27's
+areas, as the table below shows.
 
 ========================== ===============================================
 Item                       Size
 ========================== ===============================================
-Standard cells             31,500 cells, 4,920 um2 after synthesis
-Growth through repair      12%, 5,510 um2
+Standard cells             5,819 um2 placed (run 27), 4,920 um2 synthesized
 Streaming, stationary      4 x fakeram7_256x32, 8.36 x 42.0 um, 1,404 um2
 Output banks               4 x fakeregfile_128x64, 8.36 x 33.6 um, 1,124 um2
-Cells and macros           9,040 um2 with growth
-Core at 54% with growth    about 14,900 um2, 122.04 um square
-Tile outline               126.36 um square, 2.16 um margin on every side
+Cells and macros           8,347 um2
+Core at 54%                15,457 um2, 124.33 um square
+Core chosen                124.2 um square (2300 sites, 460 rows), 54.1%
+Tile outline               128.52 um square, 2.16 um margin on every side
+Die area                   16,517 um2
 ========================== ===============================================
 
-The 2.16 um margin keeps the core corner on both the row grid and the M4
-track grid.
+The core side is a multiple of both the 0.054 um site and the 0.27 um row,
+and the 2.16 um margin keeps the core corner on both the row grid and the M4
+track grid. The side just above 124.2 um that meets both grids (124.47 um)
+gives 53.9%. The first outline (126.36 um, core 122.04 um) is recorded in
+runs/runs.rst with runs 1 to 27.
 
 With the pin edge at the top, the two streaming banks are stacked on the west
 edge with their pins facing east towards the column heads. The two stationary
@@ -242,17 +295,30 @@ Tiles route on M1 to M6.
 
 The south tiles are placed unflipped and the north tiles flipped about the
 horizontal axis, so both rows present their pin edge to the spine with the
-same pin order. The cluster sizes follow in the table below.
+same pin order. Tile origins sit on a 0.432 um grid in x and a 2.16 um grid
+in y, so that the pins and rows of a tile land on the top's tracks and rows in
+both orientations. The cluster sizes follow in the table below.
 
 ========================== ========================================================
 Item                       Size
 ========================== ========================================================
-Tile                       126.36 x 126.36 um
-Channels                   10 um between tiles and on the west side (12 um at most)
-Spine                      40 um high, set again from the first global route
-Die width                  10 + 4 x 126.36 + 3 x 10 + 1.9 margin = 547.34 um
-Die height                 2 x 126.36 + 40 = 292.68 um (rounded to the row grid)
+Tile                       128.52 x 128.52 um
+West strip                 10.368 um
+Channels                   10.152 um between tiles, so the tile pitch is 138.672 um
+East margin                1.08 um
+Spine                      39.96 um (148 rows)
+Die width                  10.368 + 4 x 128.52 + 3 x 10.152 + 1.08 = 555.984 um
+Die height                 2 x 128.52 + 39.96 = 297.0 um
+Die area                   165,127 um2
 ========================== ========================================================
+
+The M7 straps of the top grid run north over tiles and spine alike, one VSS
+and one VDD strap every 10.667 um, which is a thirteenth of the tile pitch to
+within 1 nm. The first VSS strap over each tile is 5.0 um from the tile's west
+edge and VDD follows 1.024 um east of every VSS strap, so the tile's M6 supply
+pins are cut into shapes centred on those places (section 7). At the fourth
+column the straps stand 3 nm from the tile's shapes. The M7 offset of the top
+grid follows from the same figures (flow/common/geometry.mk).
 
 The network port, ``rst_n``, the status and the scan pins are on the west edge
 within the spine's height, and ``clk`` is at the southwest corner. Top signals
