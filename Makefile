@@ -156,8 +156,8 @@ cluster-synth: tile-abstract
 cluster-floorplan: cluster-synth
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/floorplan, \
 	  $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/macros.tcl \
-	  $(CLUSTER_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl $(TILE_VIEWS)/kmte_tile.lef \
-	  $(COMMON_FLOW)/geometry.mk, \
+	  $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_FLOW)/spine_stacks.tcl $(COMMON_FLOW)/scan_swap.tcl \
+	  $(TILE_VIEWS)/kmte_tile.lef $(COMMON_FLOW)/geometry.mk, \
 	  $(CLUSTER_RESULTS)/2_1_floorplan.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),floorplan)
 

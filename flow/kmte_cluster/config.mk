@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/spine_stacks.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 
 export MIN_ROUTING_LAYER     = M2
@@ -56,7 +57,11 @@ export MAX_ROUTING_LAYER     = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.55
+# The top's cells fill about a quarter of the spine and channels. At a target
+# density of 0.55 the placer packed them into the spine between the first
+# three tile columns, where global routing overflowed on every horizontal
+# layer (run M), and left the east spine empty.
+export PLACE_DENSITY          = 0.32
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
