@@ -16,7 +16,8 @@ GROUPS = [
     ("ld", re.compile(r"ld_")),
     ("dr", re.compile(r"dr_")),
     ("rst_n/sts", re.compile(r"rst_n$|sts_")),
-    ("scan", re.compile(r"scan_")),
+    ("scan_en", re.compile(r"scan_(en|mode)$")),
+    ("scan", re.compile(r"scan_(in|out)")),
 ]
 DELAY_LINE = re.compile(r"set_(input|output)_delay\s+(\S+)\s+(.*)\[get_ports \{([^}]*)\}\]\s*$")
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
