@@ -16,7 +16,8 @@ export DESIGN_NAME     = kmte_cluster
 export DESIGN_NICKNAME = kmte_cluster
 export VERILOG_FILES   = $(PROJECT_DIR)/rtl/kmte_cluster.sv
 export SDC_FILE        = $(PROJECT_DIR)/constraints/kmte_cluster.sdc
-export KMTE_SDC        = $(SDC_FILE)
+# From the tree on, the flow also holds the top to the tiles' port budgets.
+export KMTE_SDC        = $(PROJECT_DIR)/constraints/kmte_cluster.flow.sdc
 
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
