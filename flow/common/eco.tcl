@@ -41,7 +41,10 @@ report_state before $before
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_4_eco_before.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
-set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0 ||
+# Hold is repaired to 10 ps, since the flow's hold and sign-off's have
+# differed by a few picoseconds.
+set hold_margin 10
+set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_margin ||
                   [dict get $before slew] > 0 || [dict get $before cap] > 0}]
 
 # ----------------------------------------------------------------------------
@@ -66,7 +69,7 @@ if {$needed} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 
   foreach inst $locked {
     if {[dict exists $names_before [$inst getName]] &&
