@@ -255,10 +255,13 @@ early: tile-def cluster-def
 # each failure.
 .PHONY: signoff own-checks
 
+# SIGNOFF_FLAGS passes --release or --record to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff: tile-final tile-abstract cluster-final
 	@cd $(ROOT) && failed=""; \
 	for level in kmte_tile kmte_cluster; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(PNR_THREADS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(PNR_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
