@@ -39,7 +39,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # station registers see it. The values come from flat timing of the cluster
 # through its routed tiles (flat 4): the worst figure of a group over the
 # eight instances plus 60 ps for -max, and its worst hold figure at SS or FF
-# less 25 ps for -min, both rounded outwards to 5 ps.
+# less 25 ps for -min, both rounded outwards to 5 ps. No -max lies below the
+# top's 55% of the period (519 ps) and no -min above 0.
 source /opt/signoff/sdc.tcl
 set ::outside [at_mean_arrival clk]
 
@@ -58,17 +59,17 @@ proc output_budget {max min ports} {
 }
 
 #               -max  -min  ports
-input_budget    460     0  {desc_valid desc_data[*]}
+input_budget    519     0  {desc_valid desc_data[*]}
 output_budget   525     0  {desc_ready[*]}
-input_budget    630    25  {ld_valid ld_first ld_data[*]}
+input_budget    630     0  {ld_valid ld_first ld_data[*]}
 output_budget   520    -5  {ld_ready}
-input_budget    495    35  {dr_ready}
+input_budget    519     0  {dr_ready}
 output_budget   540   -25  {dr_valid dr_last dr_data[*]}
-input_budget    235     5  {rst_n}
-output_budget   470   -10  {sts_idle sts_error}
-input_budget    700    55  {scan_in[*]}
+input_budget    519     0  {rst_n}
+output_budget   519   -10  {sts_idle sts_error}
+input_budget    700     0  {scan_in[*]}
 output_budget   615     0  {scan_out[*]}
 
 # scan_en and scan_mode are held by case analysis above. They keep the budget
 # of the scan inputs so that no port is left unconstrained.
-input_budget    700    55  {scan_en scan_mode}
+input_budget    700     0  {scan_en scan_mode}

@@ -36,10 +36,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Budgets from flat timing of the cluster through its routed tiles (flat 4),
-# as in the functional constraints. The functional ports keep their
-# functional budgets. The scan data pass the top's lockup latches, which open
-# half a period after the edge, and scan_en comes through the top's own
-# budget and its fanout tree.
+# as in the functional constraints, with no -max below the top's 40% of the
+# period (4000 ps) and no -min above 0. The scan data pass the top's lockup
+# latches, which open half a period after the edge, and scan_en comes through
+# the top's own budget and its fanout tree.
 source /opt/signoff/sdc.tcl
 set ::outside [at_mean_arrival clk]
 
@@ -59,16 +59,13 @@ proc output_budget {max min ports} {
 
 # Scan chains and enable
 #               -max  -min  ports
-input_budget   5345   290  {scan_en}
-input_budget   5140    55  {scan_in[*]}
+input_budget   5345     0  {scan_en}
+input_budget   5140     0  {scan_in[*]}
 output_budget  5145     0  {scan_out[*]}
 
 # Functional ports, held by the tester
-input_budget    460     0  {desc_valid desc_data[*]}
-output_budget   525     0  {desc_ready[*]}
-input_budget    630    25  {ld_valid ld_first ld_data[*]}
-output_budget   520    -5  {ld_ready}
-input_budget    495    35  {dr_ready}
-output_budget   540   -25  {dr_valid dr_last dr_data[*]}
-input_budget    235     5  {rst_n}
-output_budget   470   -10  {sts_idle sts_error}
+input_budget   4000     0  {rst_n desc_valid desc_data[*] ld_valid ld_first ld_data[*] dr_ready}
+output_budget  4000     0  {desc_ready[*]}
+output_budget  4000    -5  {ld_ready}
+output_budget  4000   -25  {dr_valid dr_last dr_data[*]}
+output_budget  4000   -10  {sts_idle sts_error}

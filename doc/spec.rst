@@ -214,30 +214,34 @@ station registers at about the same time. An input budget is the latest
 output budget the time that the top needs after the pin before its register
 captures (``-max``) or may change (``-min``).
 
-The first set gave every port 55% of the period (519 ps) and an earliest
-arrival of 0. It was set once more from flat timing of the cluster through
-its routed tiles on the 54% outline (flat 4 in runs/flat_timing.rst): each
-group's ``-max`` budget is the worst figure of its eight instances at SS plus
-60 ps, and each ``-min`` budget is the group's worst hold figure at SS or FF
-less 25 ps, both rounded outwards to 5 ps. The 60 ps cover the largest rise of
-a group's worst figure between two routed cluster runs (the reset input rose
-by 52.7 ps from flat 1 to flat 3). The 25 ps are the 20 ps margin that hold
-repair works to plus 5 ps. The budgets are given in the table below, in ps.
+The first set gave every port the top's share of the specification, 55% of
+the period (519 ps) in the func mode and 40% (4000 ps) in the shift mode, and
+an earliest arrival of 0. It was set once more from flat timing of the
+cluster through its routed tiles on the 54% outline (flat 4 in
+runs/flat_timing.rst): each group's ``-max`` budget is the worst figure of its
+eight instances at SS plus 60 ps, and each ``-min`` budget is the group's
+worst hold figure at SS or FF less 25 ps, both rounded outwards to 5 ps. No
+budget gives the top less than its share of the specification, so a ``-max``
+never falls below 519 ps (4000 ps in shift) and a ``-min`` never rises above
+0. The 60 ps cover the largest rise of a group's worst figure between two
+routed cluster runs (the reset input rose by 52.7 ps from flat 1 to flat 3).
+The 25 ps are the 20 ps margin that hold repair works to plus 5 ps. The
+budgets are given in the table below, in ps.
 
 ========================================== ========= ======== ======== ========= =========
 Ports                                      Direction func max func min shift max shift min
 ========================================== ========= ======== ======== ========= =========
-``desc_valid``, ``desc_data``              input     460      0        460       0
-``desc_ready``                             output    525      0        525       0
-``ld_valid``, ``ld_first``, ``ld_data``    input     630      25       630       25
-``ld_ready``                               output    520      -5       520       -5
-``dr_ready``                               input     495      35       495       35
-``dr_valid``, ``dr_last``, ``dr_data``     output    540      -25      540       -25
-``rst_n``                                  input     235      5        235       5
-``sts_idle``, ``sts_error``                output    470      -10      470       -10
-``scan_in``                                input     700      55       5140      55
+``desc_valid``, ``desc_data``              input     519      0        4000      0
+``desc_ready``                             output    525      0        4000      0
+``ld_valid``, ``ld_first``, ``ld_data``    input     630      0        4000      0
+``ld_ready``                               output    520      -5       4000      -5
+``dr_ready``                               input     519      0        4000      0
+``dr_valid``, ``dr_last``, ``dr_data``     output    540      -25      4000      -25
+``rst_n``                                  input     519      0        4000      0
+``sts_idle``, ``sts_error``                output    519      -10      4000      -10
+``scan_in``                                input     700      0        5140      0
 ``scan_out``                               output    615      0        5145      0
-``scan_en``                                input     held     held     5345      290
+``scan_en``                                input     held     held     5345      0
 ========================================== ========= ======== ======== ========= =========
 
 Scan data are timed in the func mode as well. No register of the tile
