@@ -39,6 +39,15 @@ counted from that register in the same instance. The session times the tile
 alone on its constraints first to obtain both sides, and the table checks that
 every budget line of the written constraints names that register.
 
+The ``-min`` side is taken the same way. An input's hold figure is the
+``-min`` delay that gives its first cell the earliest arrival it has flat,
+counted from the reference register's early clock arrival, and an output's is
+the ``-min`` delay that gives its last cell the earliest time it may change,
+counted from the late arrival. Since the rebudget each session times the tile
+alone in its own corner and mode, and a negative setup margin at SS or a
+negative hold margin at SS or FF fails the run, as the port table is then not
+met in that context.
+
 The limits and read checks are listed in the table below. A session that
 stops leaves no figures, and the table then fails.
 
@@ -54,6 +63,8 @@ Inputs present, SPEF of the right design               every file
 Tile instances linked, with equal cell counts          8
 Clock arrival at every flop and memory pin             every pin
 Budget lines read, all on the reference register       every line
+Setup margin of every port group at SS                 at least 0
+Hold margin of every port group at SS and FF           at least 0
 ====================================================== ========================
 
 The limits can be changed on the command line (``FLAT_INSERTION_LIMIT``,
@@ -145,6 +156,92 @@ drove 972 pins at the top with a slew of about 2.2 ns, and the run ended
 ``FLAT FAIL (9 limits, 0 errors)`` on setup, hold, insertion and skew. It
 served the fault runs below.
 
+2.2 Rebudget on the 54% outline
+-------------------------------
+
+Flat 4 timed cluster run M with tile run 28, both on the 54% outline and still
+on the first tile constraints (every port 519 ps and 0 ps). Its table, with
+the ``-min`` side added, gave the one rebudget (doc/spec.rst 5.1): each group's
+worst figure plus 60 ps for ``-max``, and its worst hold figure at SS or FF
+less 25 ps for ``-min``. The runs that followed are listed in the table below.
+
+========  ==========  ===========  ==================================================  ====================
+Run       Tile run    Cluster run  Change                                              Result
+========  ==========  ===========  ==================================================  ====================
+flat 4    28          M            first constraints, 54% outline                      ld, scan over budget
+flat 5    29          N            rebudgeted tile, cluster placed at density 0.32     4 groups over budget
+flat 6    30          P            cluster flow held to the budgets, all pins          scan over budget,
+                                                                                       setup -111.4 ps
+flat 7    31          R            scan budgets counted from the latches' open edge    scan inputs -17.5 ps
+flat 8    32          S            clock port left without a port buffer               scan_en -10.2 ps
+flat 9    32          T            two delay buffers before every tile's ``scan_en``   scan_en -34.6 ps
+flat 10   32          U            the same before the two west tiles only             scan_en -108.2 ps
+flat 11   32          V            ``scan_en`` tree held to its shift budget            shift hold fails
+flat 12   33          W            budgets kept within the specification's shares      scan_en -67.1 ps,
+                                                                                       scan out hold -8.1 ps
+========  ==========  ===========  ==================================================  ====================
+
+Flat 5 showed that the top does not keep to a budget by itself. The cluster
+flow times the whole path through the tiles' views, and after its placement
+was spread (runs/cluster_congestion.rst) the wires from the stations to far
+tiles grew, so the descriptor inputs came 64.1 ps and the drain outputs 34.4
+ps over budget although every flat path met. From run P on, the cluster flow
+reads constraints/kmte_cluster.flow.sdc, which makes each tile pin the end or
+start of a path of its own, timed without clock latency against the tile's
+budget less 30 ps. The paths between the lockup latches and the tile scan
+pins are counted from the latches' open edge, half a period after the
+budgets' edge (run R on), and a scan output that feeds the same tile's next
+chain keeps its own check. ``scan_en`` is held by case analysis in the
+functional mode, so its tree is not timed in the flow. Delay buffers before
+the near tiles (T, U) and a flow constraint on the tree (V) each moved another
+``scan_en`` figure over its budget or broke shift hold, and were taken out
+again.
+
+The sign-off check of the constraints then refused the budgets of tile run
+32: the specification gives the top at least 55% of the period (519 ps) at
+every tile port in the func mode and 40% (4000 ps) in shift, with an earliest
+arrival of at most 0, and the first rebudget had cut the budgets of the
+descriptor inputs, ``dr_ready``, ``rst_n`` and the status outputs below that
+share and raised some ``-min`` budgets above 0. The rebudget therefore takes
+the larger of its figure and the share, and the smaller of its hold figure and
+0 (doc/spec.rst 5.1), which only gives the top more room than the first
+step.
+
+Flat 12 timed cluster run W with tile run 33 on this set. It ended ``FLAT
+FAIL`` on two port margins, and every flat path met: setup 0 at SS (the
+worst end is again a lockup latch behind ``scan_in``, which borrows), hold
++31.6 ps at SS and +16.4 ps at FF in both modes, insertion 463.7 ps and a
+spread of 59.4 ps. The table below gives, for each port group, the budget and
+the worst flat figure before the rebudget (flat 4, first constraints) and
+after it (flat 12), in ps, with the instance of the worst figure after. Setup
+is at SS, hold the worse of SS and FF. A margin is the budget less the figure
+for setup and the figure less the budget for hold.
+
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat    Margin  Worst     Min   Flat 4 Margin Min  Flat   Margin Worst
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+desc        in     func   519   395.1   123.9   519   379.0   140.0   u_tile_0  0     26.6   26.6   0    19.1   19.1   u_tile_3 FF
+desc        out    func   519   460.7   58.3    525   355.4   169.6   u_tile_4  0     26.7   26.7   0    105.3  105.3  u_tile_5 FF
+ld          in     func   519   565.1   -46.1   630   565.0   65.0    u_tile_5  0     51.4   51.4   0    35.0   35.0   u_tile_6 FF
+ld          out    func   519   457.4   61.6    520   353.6   166.4   u_tile_4  0     20.9   20.9   -5   106.9  111.9  u_tile_5 FF
+dr          in     func   519   431.8   87.2    519   395.5   123.5   u_tile_4  0     63.0   63.0   0    71.2   71.2   u_tile_5 FF
+dr          out    func   519   475.7   43.3    540   514.0   26.0    u_tile_7  0     2.2    2.2    -25  71.3   96.3   u_tile_1 FF
+rst_n, sts  in     func   519   173.0   346.0   519   188.5   330.5   u_tile_5  0     34.1   34.1   0    26.2   26.2   u_tile_6 FF
+rst_n, sts  out    func   519   407.9   111.1   519   336.8   182.2   u_tile_3  0     18.7   18.7   -10  92.2   102.2  u_tile_1 FF
+scan        in     func   519   637.2   -118.2  700   677.9   22.1    u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    func   519   554.6   -35.6   615   480.3   134.7   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
+scan        in     shift  4000  5075.6  -1075.6 5140  5085.3  54.7    u_tile_0  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    shift  4000  5083.1  -1083.1 5145  5008.8  136.2   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
+scan_en     in     shift  4000  5281.2  -1281.2 5345  5412.1  -67.1   u_tile_0  0     319.2  319.2  0    307.3  307.3  u_tile_6 FF
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+
+The two misses stand in signoff/pending. ``scan_en`` is held by case analysis
+in the layout flow's functional constraints, so its tree to the tiles is
+built by repair without any target, and its figure at the tiles moved by up
+to 130 ps between runs S, U and W. The scan output of ``u_tile_0`` feeds the
+top's lockup latch, whose hold figure counts the tile's own output timing
+(8.1 ps short of 0 at SS).
+
 3 Fault runs
 ============
 
@@ -177,7 +274,9 @@ parasitics, which the count caught.
 
 The port figures are taken at the first and last cells of each port, so the
 tile's wire between the pin and that cell is counted on both sides alike.
-Hold budgets (the ``-min`` delays) are not tabulated. Lockup latches are not
+A port that feeds the same tile's next chain directly (``scan_out[0]`` to
+``scan_in[1]``) counts the tile's own output timing as the top's share.
+Lockup latches are not
 counted as clock sinks. In the flat session the cluster constraints take their
 reference register from every register of the cluster, which here is a tile
 register, whereas the cluster's own timing with the tile views counts only

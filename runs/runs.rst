@@ -646,6 +646,196 @@ were made on the committed RTL.
      - 0
      - 5,535
      - 18,174 synthesized
+   * - 28
+     - tile
+     - 54% outline (128.52 um), output banks on run 27's strap phase (a first try left 684 router markers)
+     - +21.1
+     - 0
+     - not kept / +16.7
+     - not kept
+     - 0
+     - 5,815
+     - 37,532
+   * - M
+     - cluster
+     - 54% outline, views of run 28
+     - 0 (latch)
+     - 0
+     - not kept / +13.8
+     - 2,521
+     - 0
+     - 5,598
+     - 35,798
+   * - flat 4
+     - tile, cluster
+     - run M with run 28, first constraints: port table for the rebudget
+     - 0
+     - 0
+     - +38.8 / +16.6
+     - not run
+     - not run
+     - not taken
+     - flat
+   * - 29
+     - tile
+     - rebudgeted constraints (doc/spec.rst 5.1)
+     - +24.3
+     - 0
+     - not kept / +16.5
+     - not kept
+     - 0
+     - 5,842
+     - 37,882
+   * - N
+     - cluster
+     - placement density 0.32, views of run 29
+     - 0 (latch)
+     - 0
+     - not kept / +3.2
+     - 758
+     - 0
+     - not kept
+     - not kept
+   * - O
+     - cluster
+     - stations fenced under their tiles: stopped in global routing (583,682 tracks over on the first routes)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P
+     - cluster
+     - half the spine's rail stacks, flow held to the tile budgets, views of run 30
+     - 0 (latch)
+     - 0
+     - not kept / +17.0
+     - 82
+     - 0
+     - not kept
+     - not kept
+   * - 30
+     - tile
+     - port buffers kept through repair
+     - +16.9
+     - 0
+     - not kept / +16.2
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - 31
+     - tile
+     - a buffer for every port without one
+     - not kept
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - R
+     - cluster
+     - scan budgets from the latches, views of run 31
+     - -22.5 flow budget, 0 (latch)
+     - 
+     - +15.8 to +22.6 by the ECO round
+     - 48
+     - 0
+     - 
+     - 
+   * - 32
+     - tile
+     - the clock port left out of the port buffers
+     - +22.2
+     - 0
+     - not kept / +16.6
+     - not kept
+     - 0
+     - 5,842
+     - 37,800
+   * - S
+     - cluster
+     - views of run 32; the ECO round repairs hold to 10 ps
+     - -25.6 flow budget, 0 (latch)
+     - 
+     - +11.9 to +18.7 by the ECO round
+     - 25
+     - 0
+     - 
+     - 
+   * - T
+     - cluster
+     - two delay buffers before each tile's scan_en
+     - -54.0 flow budget
+     - 
+     - +13.2 to +14.9
+     - 77
+     - 0
+     - 
+     - 
+   * - U
+     - cluster
+     - the same before the two west tiles only
+     - -31.5 flow budget
+     - 
+     - +13.0 to +18.8
+     - 30
+     - 0
+     - 
+     - 
+   * - V
+     - cluster
+     - scan_en tree held to its shift budget in the flow
+     - -29.4 flow budget
+     - 
+     - +12.8 to +18.2
+     - 30
+     - 0
+     - 
+     - 
+   * - flat 8
+     - tile, cluster
+     - run S with run 32: FLAT FAIL on one port margin (scan_en shift hold, -10.2 ps)
+     - 0
+     - 0
+     - +38.7 / +16.6
+     - not run
+     - not run
+     - not taken
+     - flat
+   * - 33
+     - tile
+     - budgets within the specification's port shares
+     - +19.1
+     - 0
+     - not kept / +16.4
+     - not kept
+     - 0
+     - not kept
+     - not kept
+   * - W
+     - cluster
+     - views of run 33; the state of the release run
+     - -74.3 flow budget, 0 (latch)
+     - 
+     - +10.7 to +19.5 by the ECO round
+     - 200
+     - 0
+     - 5,747
+     - 38,364
+   * - flat 12
+     - tile, cluster
+     - run W with run 33: FLAT FAIL on two port margins (runs/flat_timing.rst)
+     - 0
+     - 0
+     - +31.6 / +16.4
+     - not run
+     - not run
+     - not taken
+     - flat
 
 3 Records
 =========
@@ -663,7 +853,9 @@ Record                         Runs
 ``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
 ``cluster_route.rst``          I and J, cluster tree and routing
 ``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
-``flat_timing.rst``            flat 1 to 3, flat timing and the tile port table
+``flat_timing.rst``            flat 1 to 11, flat timing, the tile port table and the rebudget
+``cluster_congestion.rst``     L to P, the spine's global-route overflow
+``tile_mutants.rst``           the tile's mutants against the cluster testbench
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed
 =============================  ==============================================

@@ -1,0 +1,171 @@
+.. ============================================================================
+.. cluster_congestion.rst : global-route overflow of the cluster spine
+.. ============================================================================
+
+=====================================
+Global-route overflow of the cluster
+=====================================
+
+1 Finding
+=========
+
+Cluster runs J to M ended global routing with 2,033 to 3,029 tracks of
+overflow, which detailed routing then cleared. The overflow of run L was
+located on its congestion map and its route guides, from copies of its
+databases (first global route on ``4_cts.odb``, the same figures as the run).
+Almost all of it lies on the horizontal layers M2, M4 and M6 of the spine, at
+x = 100 to 140 um and 200 to 290 um, over the full height of the spine. The
+channel mouths hold almost none (1 track at x = 140 to 149 um). The overflow
+per layer is given in the table below, in tracks.
+
+======  =====  ====  =====  ====  =====  =====
+Run     M2     M3    M4     M5    M6     Total
+======  =====  ====  =====  ====  =====  =====
+L       503    80    774    5     1,010  2,372
+======  =====  ====  =====  ====  =====  =====
+
+Two causes meet there.
+
+- **Rail via stacks.** The top grid joins every M2 rail to every M7 strap
+  with a full stack, with separate pads on M5 and M6. Under each pair of M7
+  straps (every 10.501 um in run L) the stacks take 135 of the 820 M4 tracks
+  and 167 of the 615 M6 tracks across the spine. These strap columns cover
+  23% of the spine's length and hold all of the M2, M4 and M6 overflow (494 of
+  496, 774 of 774 and 999 of 1,001 tracks), because every east-west wire must
+  cross them.
+- **Packed placement.** At a target density of 0.55 the placer packed the
+  top's 5,400 um2 of cells into x = 80 to 300 um at about 80% local density
+  and left the east 45% of the spine empty. The stations of tiles 3 and 7 sat
+  near x = 260 um, 160 to 280 um west of their tiles' pins, and the egress
+  unit at x = 223 um, so its 256 output wires ran back to the west pins.
+  Between 1,050 and 1,170 wires crossed each vertical cut at x = 110 to 130
+  um and 230 to 280 um, against 1,020, 820 and 615 tracks on M2, M4 and M6.
+
+The nets over the worst edges (632 edges with an overflow of 2 or more,
+10,542 crossings) are grouped in the table below by what they connect.
+
+=================================================  =========  =====
+Group                                              Crossings  Share
+=================================================  =========  =====
+Stations to the egress unit (drain data)           1,786      17%
+Stations to their tiles                            1,784      17%
+Tiles to their stations                            1,736      16%
+Load distributor to the stations (load bus)        987        9%
+Issue unit to the stations (descriptors)           844        8%
+Egress unit to the ``out_data`` ports              626        6%
+Clock tree                                         593        6%
+Ingress unit to configuration and load units       428        4%
+Ingress unit, internal                             354        3%
+Reset, ``scan_en`` and ``scan_mode`` fan-out       332        3%
+Scan chains                                        71         1%
+=================================================  =========  =====
+
+2 Repair after global routing
+=============================
+
+Repair after global routing inserted 6,567 buffers on 6,182 nets in run L.
+They are not detour repair. The router buffers every net that runs into or
+over a tile and needs a sharper edge there, 6,515 nets in run L, and 502 of
+them were counted as long wires. By half perimeter, 3,074 of the buffers sit
+on nets of 50 to 100 um, 1,724 on 20 to 50 um, 705 under 20 um, 402 on 100 to
+200 um and 14 above 200 um. The 290 nets of 100 um or more are tile-to-station
+nets (169, 155 of them of tiles 3 and 7, whose stations sat far west),
+descriptor fan-out from the issue unit (83), egress output (23) and
+``scan_en`` and ``scan_mode`` (4). With these buffers left out, the overflow
+did not change, so they are kept.
+
+Hold repair after global routing added 1,621 buffers in run L: 1,257 on scan
+chain links (a flop's output to the next scan input), 322 on ``in_data`` into
+the ingress unit and 21 on issue-to-egress nets. They do not depend on the
+congestion.
+
+3 Fix
+=====
+
+Both causes were removed.
+
+- ``flow/kmte_cluster/spine_stacks.tcl`` runs after the grid is built and
+  keeps, in the spine, the stack of every second rail of each net under each
+  M7 strap, staggered from strap to strap, with its pads. Rails that the
+  tiles' halo cuts short keep all their stacks. Each spine rail is then fed
+  every 21.3 um instead of 10.7 um.
+- The placement density of the cluster is 0.32 instead of 0.55, so the top's
+  cells spread over the spine.
+
+Candidates were judged at global routing on copies of run L's databases
+before the flow was changed, as the table below gives (tracks of overflow on
+gcell edges after the last congestion round). The copies had the buffers for
+sharper edges left out, which does not change the overflow.
+
+=====================================================  ==============  ============
+Candidate                                              After routing   After repair
+=====================================================  ==============  ============
+Run L as it is                                         2,372 / 2,285   2,856
+Half the stacks, placement of run L                    139 / 139       173
+Half the stacks, placed again at 0.55                  122 / 122       131
+Half the stacks, placed again at 0.40                  389 / 383       395
+Half the stacks, placed again at 0.32                  22 / 22         24
+Half the stacks, placed again at 0.30                  64 / 62         48
+Density 0.30 alone                                     919 / 903       867
+Horizontal layers with 15% reserve instead of 25%      239 / 237       302
+Signals on M8 over the spine                           288 / 281       302
+Nets over 40 um held to M4 to M7                       3,102 / 3,007   3,838
+Stations fenced under their tiles                      over 11,000     stopped
+=====================================================  ==============  ============
+
+A smaller reserve only hides the overflow, since all of run L's overflow lay
+within the reserve. Signals on M8 break the rule that the top routes on M1 to
+M7. Fences failed because synthesis flattens the top, so the stations' logic
+cannot be named and is crowded out of the fenced regions. The stations
+therefore stay where the placer puts them, and the flow holds the top to the
+tile port budgets instead (constraints/kmte_cluster.flow.sdc,
+runs/flat_timing.rst).
+
+4 Runs
+======
+
+The flow runs on the 54% outline are compared in the table below. Runs M and
+N use the first rebudget step (runs/flat_timing.rst), P and later the budget
+constraints of the top as well.
+
+The flow runs on the 54% outline are compared in the table below. Overflow is
+the number of tracks by which gcell edges exceed their adjusted capacity after
+the last congestion round of global routing (all within the reserve, with
+free tracks left). The buffers are those added by repair at global routing,
+for sharper edges and long wires, and by hold repair after the tree and at
+global routing. Run W is the state that the release run builds again.
+
+=======  ================================================  ========  ======  ===========  =========  ==========  ======
+Run      Change                                            Overflow  Long    Nets with    Edge and   Hold        Top
+                                                                     wires   sharper      long-wire  buffers,    cells
+                                                                             edges        buffers    tree + GRT
+=======  ================================================  ========  ======  ===========  =========  ==========  ======
+L        126.36 um tiles, density 0.55                     2,372     502     6,515        6,567      5,171 +     35,539
+                                                                                                     1,621
+M        54% outline, density 0.55                         2,521     623     6,186        6,125      5,218 +     35,798
+                                                                                                     1,469
+N        density 0.32                                      758       753     7,295        7,347      5,441 +     not kept
+                                                                                                     4,557
+P        half the spine's rail stacks, flow budgets        82        731     6,615        6,278      5,610 +     not kept
+                                                                                                     3,574
+S        a buffer at every port, ECO hold to 10 ps         25        not     not kept     6,236      5,433 +     not kept
+                                                                     kept                            2,382
+W        budgets within the specification's shares         200       507     6,663        6,219      5,609 +     38,364
+                                                                                                     3,082
+=======  ================================================  ========  ======  ===========  =========  ==========  ======
+
+Detailed routing ended with no marker in every run. The spread placement
+lengthens the wires, so the long wires rise from 502 to 507 to 753 and the
+top's cells from 35,539 to 38,364. Hold repair after global routing rises
+too, since the spine's registers lie further apart and the tree's skew
+between them grows. The overflow moves with the placement of the logic
+between runs at one setting (25 in S, 200 in W), and it stays within the
+reserve.
+
+5 Worst functional path
+=======================
+
+The cluster's setup WNS is exactly 0, because the worst end is always a
+lockup latch behind a ``scan_in`` port, which borrows the time it needs. The
+worst path that neither ends at nor passes a lockup latch is given in
+runs/worst_paths.rst for the release run.
