@@ -20,7 +20,7 @@ The figures are counted as the table below gives them.
 =================================== ====================================================================== ==============================
 Figure                              Counted                                                                Limit
 =================================== ====================================================================== ==============================
-``utilization_pct``                 Standard cells and macros over the core, without fill, taps and decaps 54%, within 6 points, tile only
+``utilization_pct``                 Standard cells and macros over the core, without fill, taps and decaps 54%, within 1 point, tile only
 ``utilization_with_physical_pct``   The same with fill, tap and decap cells                                Reported only
 ``channel_max_um``                  Widest free gap from a tile edge to the next tile or the core edge     12 um, cluster only
 ``spine_um``                        Gap between the south row and the flipped north row                    Reported only
@@ -104,6 +104,33 @@ between the tiles of a row and 9.29 um from the west tiles to the core edge,
 and the spine is 39.96 um high. The rebuilt tile holds 37,437 standard cells,
 2,592 of them SLVT. Both latency runs take about 5 seconds together, and each
 level of ``make targets`` under a second.
+
+2.1 The 54% outline
+-------------------
+
+The utilization check accepted 48% to 60% until the tile outline was sized
+for 54%. It now accepts 53% to 55%, and with that limit it fails on tile run
+27, the last run on the first outline, as the lines below show::
+
+    FIGURE utilization_pct 56.0
+    FAULT: utilization 56.0% is more than 1.0 points from 54.0%
+    check_targets: 1 faults
+
+On the 54% outline the check gives the figures in the table below.
+
+=========================== ======================= =============== ================= ========
+Target                      Run                     Measured        Limit             Result
+=========================== ======================= =============== ================= ========
+Tile utilization            tile run 28             54.1%           54%, 1 point      Met
+Tile utilization            tile run 33             54.1%           54%, 1 point      Met
+Tile SLVT                   tile run 33             7.88%           28%               Met
+Cluster channels            cluster run W           10.15 um        12 um             Met
+Cluster SLVT                cluster run W           6.57%           28%               Met
+=========================== ======================= =============== ================= ========
+
+Tile run 33 holds 37,561 standard cells of 5,824.4 um2 beside 2,528 um2 of
+memories in a core of 15,425.6 um2, and cluster run W 38,364 top cells of
+5,747.1 um2.
 
 3 Fault runs
 ============
