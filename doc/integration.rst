@@ -17,13 +17,12 @@ where the network port, reset, status, scan and clock pins are, and at the
 M9 supply mesh.
 
 The geometry in these notes is that of flow/common/geometry.mk and the two
-level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk),
-which give the tile its new 128.52 um outline. The measured figures come from
-the latest recorded runs, which were made on the previous 126.36 um outline:
-tile run 27, cluster run L, flat timing run flat 3 and sign-off runs 7 to 9
-(runs/runs.rst, runs/signoff.csv). They are kept in separate tables, to be
-replaced from the first runs on the new outline. Figures that rest on the
-memories' abstract, typical-only views are estimates (section 10).
+level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk).
+The measured figures come from the latest routed runs, tile run 33 and
+cluster run W, timed flat as flat 12 (runs/runs.rst, runs/flat_timing.rst).
+The sign-off drop and power were measured on earlier runs on the first tile
+outline of 126.36 um, and each of those figures names its run. Figures that
+rest on the memories' abstract, typical-only views are estimates (section 10).
 
 2 Floorplan
 ===========
@@ -75,8 +74,22 @@ u_tile_7    north  MX           426.384    168.48     168.48
 The tiles are placed FIRM, and the top grid keeps a halo of 0.5 um around
 each of them (flow/kmte_cluster/pdn.tcl).
 
+2.3 Top logic
+-------------
+
+The top's cells are placed in the spine and the channels at a target density
+of 0.32, which spreads them over the spine (runs/cluster_congestion.rst).
+Synthesis flattens the top, so no unit has a region of its own and the
+stations are not held under their tiles. The paths between the stations and
+the tiles are held to the tile port budgets during layout instead (section
+5.3).
+
 3 Pins
 ======
+
+At both levels every signal port meets a buffer or an inverter on its net,
+which repair keeps (flow/common/place_repair.tcl). ``clk`` has no port buffer
+and feeds the clock tree directly.
 
 3.1 Cluster pins
 ----------------
@@ -90,7 +103,7 @@ are given in doc/interface.rst, section 2.
 
 The port delays of the cluster constraints are given in the table below. Each
 is a ``-max`` delay with a ``-min`` of 0, counted from the clock at a cluster
-register near the mean clock arrival (section 5). Inputs are driven by
+register near the mean clock arrival (section 5.1). Inputs are driven by
 BUFx2_ASAP7_75t_R and ``clk`` by BUFx4_ASAP7_75t_R.
 
 ==================================================  =====  =========  ========  =====
@@ -114,26 +127,27 @@ Functional ports, held by the tester                shift  both       4000 ps   
 
 All tile pins are on the pin edge, which is the north edge in tile
 coordinates and faces the spine in both rows. Signal pins are on M5 at the
-edge. ``clk`` is in the middle of the edge, 64.26 um from the west edge, with
-2.0 um kept free on each side of it and 3.0 um at each corner. The other
-groups follow each other from west to east in the order of the table below,
-each bus least significant bit first. Each group gets a stretch of the edge in
-proportion to its pin count (flow/kmte_tile/pins.tcl), and the pin placer
-puts its pins on M5 tracks inside it. In run 27 the pins of each group were
-packed at the 0.096 um track pitch within its stretch, so the exact positions
-are read from the tile LEF.
+edge. ``clk`` is placed in the middle of the edge, with 2.0 um kept free on
+each side of it and 3.0 um at each corner. The other groups follow each other
+from west to east in the order of the table below, each bus least significant
+bit first. Each group gets a stretch of the edge in proportion to its pin
+count (flow/kmte_tile/pins.tcl), and the pin placer puts its pins on M5 tracks
+inside it. In tile run 33 the pins of each group were packed at the 0.096 um
+track pitch, and the last column gives the centres of the first and last pin
+of each group. The positions can change from run to run, so they are read from
+the tile LEF.
 
-==========  =====================================  =====  ==================
-Group       Pins, west to east                     Count  Stretch (um)
-==========  =====================================  =====  ==================
-Reset       rst_n                                  1        3.000 to   3.436
-Descriptor  desc_valid, desc_data, desc_ready      68       3.436 to  33.066
-Load        ld_valid, ld_first, ld_data, ld_ready  67      33.066 to  62.260
-Clock       clk                                    1       64.26
-Drain       dr_valid, dr_last, dr_data, dr_ready   67      66.260 to 119.199
-Status      sts_idle, sts_error                    2      119.199 to 120.779
-Scan        scan_en, scan_mode, scan_in, scan_out  6      120.779 to 125.520
-==========  =====================================  =====  ==================
+==========  =====================================  =====  ==================  ==================
+Group       Pins, west to east                     Count  Stretch (um)        Run 33 (um)
+==========  =====================================  =====  ==================  ==================
+Reset       rst_n                                  1        3.000 to   3.436    3.372
+Descriptor  desc_valid, desc_data, desc_ready      68       3.436 to  33.066   26.604 to  33.036
+Load        ld_valid, ld_first, ld_data, ld_ready  67      33.066 to  62.260   55.884 to  62.220
+Clock       clk                                    1       64.260              64.284
+Drain       dr_valid, dr_last, dr_data, dr_ready   67      66.260 to 119.199   66.348 to  72.684
+Status      sts_idle, sts_error                    2      119.199 to 120.779  119.244 to 119.340
+Scan        scan_en, scan_mode, scan_in, scan_out  6      120.779 to 125.520  122.508 to 122.988
+==========  =====================================  =====  ==================  ==================
 
 In the cluster, the pins of the south row stand at y = 128.52 um and those of
 the north row at y = 168.48 um, at the tile's origin x plus the position
@@ -150,25 +164,25 @@ assume that the chip drives it through BUFx4_ASAP7_75t_R or stronger. The
 cluster's tree runs north in the west strip to the spine and east along the
 spine, built of SLVT buffers from BUFx2 to BUFx16f with a BUFx16f root. Its
 sinks are the spine's registers and the eight tile ``clk`` pins. Each tile
-view carries the insertion delay of the tile (section 4.2), so the tree reaches
-each tile pin that much earlier than the spine's registers.
+view carries the insertion delay of the tile (section 4.2), so the tree
+reaches each tile pin that much earlier than the spine's registers.
 
-The clock arrival at every flop and memory clock pin, counted from the cluster
-``clk`` pin, is given in the table below for the slow corner (flat 3, cluster
-run L with tile run 27 in all eight instances, runs/flat_timing.rst).
+The latest clock arrival at the flop and memory clock pins, counted from the
+cluster ``clk`` pin, is given in the table below for the slow corner (flat 12,
+cluster run W with tile run 33 in all eight instances, runs/flat_timing.rst).
 
 ==========  ======  ==============  ============
 Sinks       Count   Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ============
-Top flops    8,878  429.3           487.2
-Tile flops  67,720  442.3           481.1
-Memories        96  445.1           478.4
+Top flops    8,878  406.1           442.2
+Tile flops  67,720  405.3           457.1
+Memories        96  404.2           463.7
 ==========  ======  ==============  ============
 
-The latest arrival is 487.2 ps at SS and 331.2 ps at FF, against the limit of
-595 ps. The spread of the latest arrivals is 57.9 ps at SS and 42.3 ps at FF,
-against 100 ps (flat 3). For the chip's clock tree the cluster ``clk`` pin is
-one sink, with 429.3 ps to 487.2 ps of latency behind it at SS.
+The latest arrival is 463.7 ps at SS and 319.2 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 59.4 ps at SS and 57.5 ps at FF,
+against 100 ps (flat 12). For the chip's clock tree the cluster ``clk`` pin is
+one sink, with 404.2 ps to 463.7 ps of latency behind it at SS.
 
 4.2 Tile insertion delay
 ------------------------
@@ -176,15 +190,15 @@ one sink, with 429.3 ps to 487.2 ps of latency behind it at SS.
 The tile views give the insertion delay from the tile's ``clk`` pin to its
 registers and memories as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The rising-edge values at a clock transition of 20 ps at the pin are given in
-the table below, from the views of tile run 27 (``make tile-abstract``). From
+the table below, from the views of tile run 33 (``make tile-abstract``). From
 0 ps to 40 ps of transition they grow by about 7 ps at SS.
 
 =========  ==================  ==========  =========
 Corner     Conditions          Early (ps)  Late (ps)
 =========  ==================  ==========  =========
-slow       SS, 0.63 V, 100 C   151.6       182.6
-fast       FF, 0.77 V, 0 C      93.8       117.9
-typical    TT, 0.70 V, 25 C    114.4       139.6
+slow       SS, 0.63 V, 100 C   150.5       187.7
+fast       FF, 0.77 V, 0 C      93.3       122.2
+typical    TT, 0.70 V, 25 C    113.6       145.0
 =========  ==================  ==========  =========
 
 The tile tree is built with a skew bound of 40 ps, which leaves 60 ps of the
@@ -193,54 +207,124 @@ cluster's 100 ps to the top (runs/tile_route.rst).
 5 Tile port budgets
 ===================
 
+5.1 Budgets
+-----------
+
 One tile constraint set (constraints/kmte_tile.sdc for the func mode,
 constraints/kmte_tile.shift.sdc for shift) holds for all eight placed tiles.
 Every functional input is registered at the tile pin and every output leaves a
 flop, so each port is one register-to-register path to a station register in
-the spine. In the func mode the top takes 55% of the period (519 ps) as the
-``-max`` delay of every port group, and the tile keeps 424 ps for its
-side. The ``-min`` delay is 0, inputs are driven by BUFx2_ASAP7_75t_R and
-outputs load 10 fF. ``scan_en`` and ``scan_mode`` are held at 0. In the shift
-mode each group gets 40% of the 10 ns period (4000 ps), and ``scan_mode`` is
-held at 1.
+the spine. Each port carries a budget, the share of the period that the top
+takes on that path. An input budget is the latest (``-max``) and earliest
+(``-min``) arrival at the pin, and an output budget is the time that the top
+needs after the pin before its register captures (``-max``) or may change
+(``-min``). Inputs are driven by BUFx2_ASAP7_75t_R and outputs load 10 fF.
 
 The delays count from the clock at one tile register that the procedure
 ``at_mean_arrival`` picks nearest the mean clock arrival, not from the ``clk``
-pin. The procedure comes from the sign-off command's SDC library, which any
-timing session that reads these constraint sets must load.
+pin, because the top's tree reaches that register and the station registers
+at about the same time. The procedure comes from the sign-off command's SDC
+library, which the constraint sets source, so any timing session that reads
+them needs that library.
 
-The budget of each port group and its worst flat figure over the eight
-instances are given in the table below, in ps, for the func mode at SS. The
-flat figure is the ``-max`` delay that gives the port's first or last cell in
-the tile the arrival or required time it has in the flat cluster
-(runs/flat_timing.rst, section 1). The figures before the rebudget are those of
-flat 3, which the one rebudget of the tile constraints is to use. A negative
-margin means that the top takes more than its share in that instance, although
-the flat path meets.
+The budgets were set once from flat timing of the cluster through its routed
+tiles on the 54% outline (flat 4). Each ``-max`` budget is the group's worst
+figure over the eight instances at SS plus 60 ps, and each ``-min`` budget is
+its worst hold figure at SS or FF less 25 ps, both rounded outwards to 5 ps.
+No budget gives the top less than its planned share, so a
+``-max`` never falls below 519 ps (55% of the period) in the func mode or
+4000 ps (40%) in shift, and a ``-min`` never rises above 0 (doc/spec.rst,
+section 5.1). The budgets are given in the table below, in ps.
 
-=========  =========  ======  ======  ======  ========  ==============================
-Group      Direction  Budget  Before  Margin  Instance  After the rebudget
-=========  =========  ======  ======  ======  ========  ==============================
-desc       input      519     492.4    +26.6  u_tile_7  see runs/flat_timing.rst
-desc       output     519     450.4    +68.6  u_tile_7  see runs/flat_timing.rst
-ld         input      519     588.8    -69.8  u_tile_4  see runs/flat_timing.rst
-ld         output     519     453.1    +65.9  u_tile_7  see runs/flat_timing.rst
-dr         input      519     507.9    +11.1  u_tile_7  see runs/flat_timing.rst
-dr         output     519     518.0     +1.0  u_tile_0  see runs/flat_timing.rst
-rst_n      input      519     205.0   +314.0  u_tile_6  see runs/flat_timing.rst
-sts        output     519     375.2   +143.8  u_tile_7  see runs/flat_timing.rst
-scan_in    input      519     629.9   -110.9  u_tile_4  see runs/flat_timing.rst
-scan_out   output     519     522.8     -3.8  u_tile_5  see runs/flat_timing.rst
-=========  =========  ======  ======  ======  ========  ==============================
+========================================== ========= ======== ======== ========= =========
+Ports                                      Direction func max func min shift max shift min
+========================================== ========= ======== ======== ========= =========
+``desc_valid``, ``desc_data``              input     519      0        4000      0
+``desc_ready``                             output    525      0        4000      0
+``ld_valid``, ``ld_first``, ``ld_data``    input     630      0        4000      0
+``ld_ready``                               output    520      -5       4000      -5
+``dr_ready``                               input     519      0        4000      0
+``dr_valid``, ``dr_last``, ``dr_data``     output    540      -25      4000      -25
+``rst_n``                                  input     519      0        4000      0
+``sts_idle``, ``sts_error``                output    519      -10      4000      -10
+``scan_in``                                input     700      0        5140      0
+``scan_out``                               output    615      0        5145      0
+``scan_en``                                input     held     held     5345      0
+========================================== ========= ======== ======== ========= =========
 
-The 23 unread descriptor bits have no cell behind them and are not timed. The
-scan inputs come from the top's lockup latches, which pass their data half a
-cycle late by design, so their func figure says nothing about shift. In the
-shift mode of flat 3 every group but ``scan_en`` meets its 4000 ps by more
-than 3 ns, and ``scan_en``, which fans out to every scan flop and clock gate,
-reads 5281.6 ps. Flat 3 meets setup at SS with a worst slack of 0.0 ps, and
-hold with +38.8 ps at SS and +15.5 ps at FF, in both modes. The budget misses
-stand in signoff/pending until the rebudgeted set holds in all eight contexts.
+``scan_en`` and ``scan_mode`` are held at 0 by case analysis in the func mode,
+where they keep the scan inputs' budget so that no port is unconstrained, and
+``scan_mode`` is held at 1 in shift. The scan data reach the tile through the
+top's lockup latches, which pass them half a period after the edge, so the
+shift budgets of the scan ports lie above half of the 10 ns period.
+
+5.2 Before and after the rebudget
+---------------------------------
+
+The flat figure of a port is the ``-max`` or ``-min`` delay that gives the
+port's first or last cell in the tile the arrival or required time that it has
+in the flat cluster (runs/flat_timing.rst, section 1). The table below gives,
+for each port group, the budget and the worst flat figure before the rebudget
+(flat 4, first constraints) and after it (flat 12), in ps, with the instance
+of the worst figure after. Setup is at SS, hold the worse of SS and FF. A
+margin is the budget less the figure for setup and the figure less the budget
+for hold.
+
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat    Margin  Worst     Min   Flat 4 Margin Min  Flat   Margin Worst
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+desc        in     func   519   395.1   123.9   519   379.0   140.0   u_tile_0  0     26.6   26.6   0    19.1   19.1   u_tile_3 FF
+desc        out    func   519   460.7   58.3    525   355.4   169.6   u_tile_4  0     26.7   26.7   0    105.3  105.3  u_tile_5 FF
+ld          in     func   519   565.1   -46.1   630   565.0   65.0    u_tile_5  0     51.4   51.4   0    35.0   35.0   u_tile_6 FF
+ld          out    func   519   457.4   61.6    520   353.6   166.4   u_tile_4  0     20.9   20.9   -5   106.9  111.9  u_tile_5 FF
+dr          in     func   519   431.8   87.2    519   395.5   123.5   u_tile_4  0     63.0   63.0   0    71.2   71.2   u_tile_5 FF
+dr          out    func   519   475.7   43.3    540   514.0   26.0    u_tile_7  0     2.2    2.2    -25  71.3   96.3   u_tile_1 FF
+rst_n, sts  in     func   519   173.0   346.0   519   188.5   330.5   u_tile_5  0     34.1   34.1   0    26.2   26.2   u_tile_6 FF
+rst_n, sts  out    func   519   407.9   111.1   519   336.8   182.2   u_tile_3  0     18.7   18.7   -10  92.2   102.2  u_tile_1 FF
+scan        in     func   519   637.2   -118.2  700   677.9   22.1    u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    func   519   554.6   -35.6   615   480.3   134.7   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
+scan        in     shift  4000  5075.6  -1075.6 5140  5085.3  54.7    u_tile_0  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    shift  4000  5083.1  -1083.1 5145  5008.8  136.2   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
+scan_en     in     shift  4000  5281.2  -1281.2 5345  5412.1  -67.1   u_tile_0  0     319.2  319.2  0    307.3  307.3  u_tile_6 FF
+=========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
+
+Flat 12 meets setup at SS with a worst slack of 0 ps, at a lockup latch behind
+``scan_in`` that borrows the time it needs, and hold with +31.6 ps at SS and
++16.4 ps at FF, in both modes. It ended ``FLAT FAIL`` on two port margins,
+although every flat path met. ``scan_en`` reaches ``u_tile_0`` 67.1 ps after
+its shift budget, because the layout flow holds it by case analysis and its
+tree to the tiles is built by repair without a target. Its figure moved by up
+to 130 ps between cluster runs S, U and W. The scan output of ``u_tile_0``
+feeds the top's lockup latch, whose hold figure counts the tile's own output
+timing, and it may change 8.1 ps before its ``-min`` budget of 0 at SS. The 23
+unread descriptor bits have no cell behind them and are not timed.
+
+5.3 Budgets in the cluster flow
+-------------------------------
+
+From the clock tree on, the cluster's layout flow reads
+constraints/kmte_cluster.flow.sdc, which adds the tile budgets to the cluster
+constraints. It takes the budget lines of constraints/kmte_tile.sdc and makes
+each tile pin the end (inputs) or start (outputs) of a path of its own, timed
+without clock latency. The limits are given in the table below.
+
+=====================================  ===========================================================
+Paths                                  Limits
+=====================================  ===========================================================
+From the top to a tile input           ``-max`` budget less 30 ps, ``-min`` budget plus 10 ps
+From a tile output into the top        ``-max`` budget less 30 ps, ``-min`` budget plus 10 ps
+Lockup latch to a tile ``scan_in``     ``-max`` budget less 30 ps less half a period
+Tile ``scan_out`` to a lockup latch    ``-max`` budget less 30 ps less half a period
+=====================================  ===========================================================
+
+The 30 ps leave room for the skew between the top's registers and the tile's
+reference register. The tile's own check at an input pin is switched off in
+the flow, because the budget takes its place. The scan paths count from the
+latches' open edge, half a period after the budgets' edge, and a scan output
+that feeds the same tile's next chain (``scan_out[0]`` to ``scan_in[1]``)
+keeps its own check. ``scan_en`` and ``scan_mode`` get no budget in the flow.
+The sign-off command, flat timing and the hand-off views use
+constraints/kmte_cluster.sdc without these lines.
 
 6 Reset
 =======
@@ -312,7 +396,9 @@ netlists. No scan DEF is written.
 
 The chains are given in the table below (``make scan-shift`` on tile run 27
 and cluster run L, runs/scan_shift.rst). All ten chains flushed with their
-traced length and polarity.
+traced length and polarity. The flush was not repeated on tile run 33 and
+cluster run W, which have as many flops at each level (flat 12 counts 8,878
+top flops, the synchronizer's two among them, and 8,465 in each tile).
 
 =========  ==========  ===========  ==========  =========
 Level      Chains      Spine flops  Length      Inverting
@@ -347,7 +433,7 @@ Parent straps              M7, vertical, 0.544 um wide
 Strap pitch                10.667 um, one VSS and one VDD strap in each
 First VSS strap            centre 5.0 um east of the tile's west edge
 VDD strap                  centre 1.024 um east of each VSS strap
-Pin shapes                 one per crossing, 276 per net in run 27
+Pin shapes                 one per crossing, 276 per net in tile run 33
 Vias M6 to M7              arrays with a 78 nm cut pitch
 =========================  ========================================================
 
@@ -361,7 +447,11 @@ built again with the ``KMTE_SUPPLY_*`` settings of geometry.mk.
 
 The top grid also has M1 and M2 followpins in the spine and channels, M8
 (horizontal) and M9 (vertical) straps 1.6 um wide every 12.5 um for each net,
-and its supply pins on M9.
+and its supply pins on M9. In the spine each M2 rail is joined to the M7
+straps at every second strap of its net, staggered from strap to strap, so
+that the spine's east-west wires find tracks on M4 and M6
+(flow/kmte_cluster/spine_stacks.tcl). Rails that the tiles' halo cuts short
+keep all their stacks. Each spine rail is therefore fed every 21.3 um.
 
 8.2 Bumps and the drop split
 ----------------------------
@@ -387,13 +477,15 @@ Feed points                on each M9 strap of the pad's net under the pad, 2 um
 Committed feed points      66 VDD pads (528 points) and 55 VSS pads (440 points)
 =========================  ===============================================================
 
-The committed points lie on the M9 straps of run L, whose first VDD strap is
-at x = 9.28 um. They are taken from the cluster's floorplan database, so they
-must be written again once the cluster is floorplanned on the new outline.
+The committed points were taken from the floorplan of cluster run L. The top
+grid and the core's west edge have not moved since, so the M9 straps stand at
+the same places on the current die (the first VDD strap at x = 9.28 um), and
+the array places the same 66 VDD and 55 VSS pads on 555.984 um by 297.0 um.
 
-The drops measured by the sign-off command on the sustained workload's activity
-at the typical corner are given in the table below. The cluster's analysis
-counts each tile at the power of the tile's sign-off run, fed at its pin shapes.
+The drops measured by the sign-off command on the sustained workload's
+activity at the typical corner are given in the table below. The cluster's
+analysis counts each tile at the power of the tile's sign-off run, fed at its
+pin shapes. Both runs were made on the 126.36 um tile outline.
 
 =========  ======  =========  =========  =========================================
 Level      Share   VDD        VSS        Run
@@ -445,6 +537,12 @@ DRC and LVS inside the memories      The GDS holds the memories as empty cells
 11 Hand-off views
 =================
 
+Both levels end their layout with a scripted ECO round on the routed database
+(flow/common/eco.tcl). When the extracted database has negative setup, hold
+below 10 ps, or a slew or capacitance violation, it repairs them, places the
+changed cells and routes their nets again, and the final views are written
+after it.
+
 ``make handoff`` builds the views below from the routed databases into
 build/handoff (``HANDOFF_DIR``), after ``tile-final``, ``tile-abstract`` and
 ``cluster-final``. MANIFEST.txt beside them gives the size and SHA-256 of each
@@ -468,4 +566,5 @@ kmte_tile.sdc, kmte_tile.shift.sdc             Tile constraints, func and shift 
 
 The kit's extraction rules have one corner, so each level has one SPEF, which
 serves the slow, fast and typical timing alike. The cluster netlist
-instantiates ``kmte_tile``, which the tile netlist defines.
+instantiates ``kmte_tile``, which the tile netlist defines. The layout
+constraints of section 5.3 are not handed off.

@@ -98,7 +98,7 @@ Code Error
 3    Illegal opcode in a configuration packet (Load or Activation)
 4    Illegal field (layout order 6 or 7, VN size other than ROWS, Write range)
 5    Layout larger than the buffer it describes
-6    Load range over 256 rows, or tile mask 0
+6    Load range over 256 rows, word count 0 or tile mask 0
 7    A tile refused a load into a bank the array was reading
 ==== ===========================================================================
 
@@ -163,11 +163,10 @@ comes before the beat that the header implies, or does not come on it, the
 error is raised (code 2), the beat on which it shows still counts, and the
 rest of the packet up to ``in_last`` is dropped. The descriptors and load
 words received before the error stand, and a load cut short is padded with
-zero words up to its word count. A load header
-with a mask of 0 or a range over 256 rows drops the packet (code 6). Each
-illegal descriptor in a configuration packet is dropped alone and the legal
-ones around it are kept (codes 3 to 5). Illegal descriptors never reach a
-tile.
+zero words up to its word count. A load header with a mask of 0, a word
+count of 0 or a range over 256 rows drops the packet (code 6). Each illegal
+descriptor in a configuration packet is dropped alone and the legal ones
+around it are kept (codes 3 to 5). Illegal descriptors never reach a tile.
 
 4 Descriptors
 =============
@@ -342,7 +341,7 @@ desc_ready   out   3     Engine idle: [0] stream, [1] drain, [2] mapping
 ld_valid     in    1     Load beat, taken whenever high
 ld_first     in    1     The beat is a load header
 ld_data      in    64    Load header or two data words, first word in [31:0]
-ld_ready     out   1     At least 4 free load entries
+ld_ready     out   1     At least 5 of the 8 load entries free
 dr_valid     out   1     Drain beat, taken whenever high
 dr_last      out   1     Last drain beat of a Write
 dr_data      out   64    Two sums, first in [31:0]
@@ -357,10 +356,12 @@ scan_out     out   2     Scan chain outputs
 
 The load and drain ports take every beat whose valid is high. A sender
 samples the ready flag through at most one register and sends only while it
-is high. ``ld_ready`` is high while at least 4 load entries are free, so the
-beats in flight when it falls are taken. The station raises ``dr_ready`` only
-while its four-beat gather line can take the beats it holds, every beat that
-the last two ready cycles can still bring, and one more.
+is high. The tile holds load beats in a pin register and 8 entries behind it.
+``ld_ready`` is high while at least 5 entries are free, a beat in the pin
+register counting as taken, so the beats in flight when it falls are taken.
+The station raises ``dr_ready`` only while its four-beat gather line can take
+the beats it holds, every beat that the last two ready cycles can still bring,
+and one more.
 
 The tile load header holds the start row in bits [63:56], the word count in
 bits [55:47], the bank in bit 1 and the target buffer in bit 0 (1 streaming).

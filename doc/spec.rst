@@ -147,10 +147,13 @@ step.
 4 Top
 =====
 
-The top logic sits in the spine. The network port logic is at the west end,
-next to the port pins, and four station groups sit along the spine, each
-centred under one tile column and serving its north and south tile. The units
-are listed in the table below.
+The top logic sits in the spine and the channels. The network port logic
+serves the pins at the west end, and each station serves the north and south
+tile of one column. Synthesis flattens the top, so its units have no region of
+their own, and the placer spreads them at a target density of 0.32
+(runs/cluster_congestion.rst). The paths between the stations and the tiles
+are held to the tile port budgets during layout instead
+(constraints/kmte_cluster.flow.sdc). The units are listed in the table below.
 
 ===================== ================== ====================================================================
 Unit                  Module             Function
@@ -185,7 +188,7 @@ shift  10 ns     Scan shift at 100 MHz, ``scan_en`` high
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup
 uncertainty, and hold at SS and FF with 8 ps. The clock enters at the
-southwest corner, runs north in the west channel to the spine and east along
+southwest corner, runs north in the west strip to the spine and east along
 the spine as a balanced tree to the clock pin in the middle of each tile's pin
 edge and to the spine registers. The top's tree arrives at each tile pin early
 by the tile's own insertion delay. Insertion delay must stay within 595 ps and
@@ -214,14 +217,15 @@ station registers at about the same time. An input budget is the latest
 output budget the time that the top needs after the pin before its register
 captures (``-max``) or may change (``-min``).
 
-The first set gave every port the top's share of the specification, 55% of
-the period (519 ps) in the func mode and 40% (4000 ps) in the shift mode, and
-an earliest arrival of 0. It was set once more from flat timing of the
+The first set gave every port the top's planned share, 55% of the period
+(519 ps) in the func mode and 40% (4000 ps) in the shift mode, and an
+earliest arrival of 0. The sign-off configuration holds these shares as the
+least that the top gets (signoff/kmte_tile.toml). It was set once more from flat timing of the
 cluster through its routed tiles on the 54% outline (flat 4 in
 runs/flat_timing.rst): each group's ``-max`` budget is the worst figure of its
 eight instances at SS plus 60 ps, and each ``-min`` budget is the group's
 worst hold figure at SS or FF less 25 ps, both rounded outwards to 5 ps. No
-budget gives the top less than its share of the specification, so a ``-max``
+budget gives the top less than that share, so a ``-max``
 never falls below 519 ps (4000 ps in shift) and a ``-min`` never rises above
 0. The 60 ps cover the largest rise of a group's worst figure between two
 routed cluster runs (the reset input rose by 52.7 ps from flat 1 to flat 3).
@@ -335,9 +339,14 @@ about 700 such wires at its west end. The top routes on M1 to M7.
 
 The tile grid uses the M1 and M2 followpins, M5 and M6 straps and M5 straps
 over the macros' M4 supply pins, with the tile supply pins on M6. The top adds
-M7 straps over the tiles and spine, and M8 and M9 for power only. Power comes
-from the chip's bump array, taken as 16 um pads on M9 on a 50 um pitch for each
-rail, with VDD and VSS offset by 25 um in both directions.
+M7 straps over the tiles and spine, and M8 and M9 straps for power only, 1.6 um
+wide every 12.5 um for each net. In the spine each M2 rail is joined to the M7
+straps at every second strap of its net, staggered from strap to strap,
+because full stacks at every strap closed the M4 and M6 tracks that the
+spine's east-west wires cross (runs/cluster_congestion.rst). Each spine rail
+is then fed every 21.3 um. Power comes from the chip's bump array, taken as
+16 um pads on M9 on a 50 um pitch for each rail, with VDD and VSS offset by
+25 um in both directions.
 
 The estimate behind the IR split is given in the table below, at the typical
 corner.
@@ -346,22 +355,27 @@ corner.
 Item                              Estimate
 ================================= ===============================================
 Macros per tile                   4 x 3 mW + 4 x 4 mW = 28 mW
-Macro power density over a tile   28 mW / 0.0160 mm2 = 1.8 W/mm2
+Macro power density over a tile   28 mW / 0.0165 mm2 = 1.7 W/mm2
 Tile logic at 1.06 GHz            about 15 mW, 0.9 W/mm2
 Cluster, tiles and spine          under 4 W/mm2 over the tiles
 ================================= ===============================================
 
 A mesh fed from this bump pitch is expected to drop about 1.3% at 1.6 W/mm2,
 so about 3.3% would follow at 4 W/mm2. The static drop limit of 3% is therefore
-split as 0.5% inside the tile and 2.5% at the top, and the top mesh on M7 to M9
-is sized for 4 W/mm2 over the tiles. The larger tile outline lowers the density
-to about 2.7 W/mm2, which leaves margin in that sizing. The power run of the
-sustained workload gives 78.8 mW a tile (full tile sign-off run on tile run
-26). The logic takes 15.4 mW, as estimated. The memories take 63.4 mW, because
-the sign-off power adds the 3 and 4 mW of each memory to the access power of
-its Liberty view, so the drop figures err on the high side.
-The drops of the two levels add. Figures that rest on the abstract SRAM views
-are estimates.
+split as 0.5% inside the tile and 2.5% at the top. The drops of the two levels
+add.
+
+The power run of the sustained workload gives 78.8 mW a tile (full tile
+sign-off runs on tile runs 26 and 27). The logic takes 15.4 mW, as estimated.
+The memories take 63.4 mW, because the sign-off power adds the 3 and 4 mW of
+each memory to the access power of its Liberty view, so the power and drop
+figures err on the high side. Over the 128.52 um outline that is 4.8 W/mm2.
+The M8 and M9 pitch of 12.5 um was chosen for this power, where a resistance
+model of one bump's cell gave 1.5% of drop in the mesh against 3.6% at 25 um
+(runs/cluster_signoff.rst). The sign-off drop is at most 0.40% in the tile
+(tile run 27, runs/tile_signoff.rst) and 0.98% at the top (cluster runs K and
+L, runs/cluster_signoff.rst), both measured on the 126.36 um outline. Figures
+that rest on the abstract SRAM views are estimates.
 
 8 Sustained throughput
 ======================

@@ -124,11 +124,9 @@ runs/flat_timing.rst).
 4 Runs
 ======
 
-The flow runs on the 54% outline are compared in the table below. Runs M and
-N use the first rebudget step (runs/flat_timing.rst), P and later the budget
-constraints of the top as well.
-
-The flow runs on the 54% outline are compared in the table below. Overflow is
+The flow runs L and those on the 54% outline are compared in the table below.
+Runs N and later use the rebudgeted tile (runs/flat_timing.rst), and P and
+later hold the top to the tile budgets as well. Overflow is
 the number of tracks by which gcell edges exceed their adjusted capacity after
 the last congestion round of global routing (all within the reserve, with
 free tracks left). The buffers are those added by repair at global routing,
@@ -150,14 +148,14 @@ P        half the spine's rail stacks, flow budgets        82        731     6,6
                                                                                                      3,574
 S        a buffer at every port, ECO hold to 10 ps         25        not     not kept     6,236      5,433 +     not kept
                                                                      kept                            2,382
-W        budgets within the specification's shares         200       507     6,663        6,219      5,609 +     38,364
+W        budgets within the planned port shares            200       507     6,663        6,219      5,609 +     38,364
                                                                                                      3,082
 =======  ================================================  ========  ======  ===========  =========  ==========  ======
 
 Detailed routing ended with no marker in every run. The spread placement
-lengthens the wires, so the long wires rise from 502 to 507 to 753 and the
-top's cells from 35,539 to 38,364. Hold repair after global routing rises
-too, since the spine's registers lie further apart and the tree's skew
+lengthens the wires: the long wires rose from 623 in run M to 753 in run N,
+and the top holds 38,364 cells in run W against 35,798 in run M. Hold repair
+after global routing rises too, since the spine's registers lie further apart and the tree's skew
 between them grows. The overflow moves with the placement of the logic
 between runs at one setting (25 in S, 200 in W), and it stays within the
 reserve.

@@ -28,9 +28,10 @@ The results go to ``build/flat/<session>/`` and the table to
 
 The tile constraints count every port budget from the clock at one tile
 register, the one that ``at_mean_arrival`` places nearest the mean latency
-(``u_nest.g_row[0].g_col[2].u_pe.active[0][6]$_DFF_P_/CLK``). An input delay
-starts from that register's late clock arrival (278.2 ps on the tile alone at
-SS) and an output delay from its early arrival (233.4 ps). A figure taken
+(in flat 3 ``u_nest.g_row[0].g_col[2].u_pe.active[0][6]$_DFF_P_/CLK``; each
+build has its own). An input delay starts from that register's late clock
+arrival (278.2 ps on the tile alone at SS in flat 3) and an output delay from
+its early arrival (233.4 ps). A figure taken
 against the tile's ``clk`` pin would therefore be off by about 250 ps. The
 flat figure of a port is the ``-max`` delay that, on the tile constraints,
 gives the first cell behind an input (or the last cell before an output) the
@@ -177,7 +178,7 @@ flat 8    32          S            clock port left without a port buffer        
 flat 9    32          T            two delay buffers before every tile's ``scan_en``   scan_en -34.6 ps
 flat 10   32          U            the same before the two west tiles only             scan_en -108.2 ps
 flat 11   32          V            ``scan_en`` tree held to its shift budget            shift hold fails
-flat 12   33          W            budgets kept within the specification's shares      scan_en -67.1 ps,
+flat 12   33          W            budgets kept within the planned port shares         scan_en -67.1 ps,
                                                                                        scan out hold -8.1 ps
 ========  ==========  ===========  ==================================================  ====================
 
@@ -198,7 +199,7 @@ the near tiles (T, U) and a flow constraint on the tree (V) each moved another
 again.
 
 The sign-off check of the constraints then refused the budgets of tile run
-32: the specification gives the top at least 55% of the period (519 ps) at
+32: the sign-off configuration gives the top at least 55% of the period (519 ps) at
 every tile port in the func mode and 40% (4000 ps) in shift, with an earliest
 arrival of at most 0, and the first rebudget had cut the budgets of the
 descriptor inputs, ``dr_ready``, ``rst_n`` and the status outputs below that

@@ -808,7 +808,7 @@ were made on the committed RTL.
      - flat
    * - 33
      - tile
-     - budgets within the specification's port shares
+     - budgets within the planned port shares
      - +19.1
      - 0
      - not kept / +16.4
@@ -853,8 +853,9 @@ Record                         Runs
 ``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
 ``cluster_route.rst``          I and J, cluster tree and routing
 ``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
-``flat_timing.rst``            flat 1 to 11, flat timing, the tile port table and the rebudget
-``cluster_congestion.rst``     L to P, the spine's global-route overflow
+``flat_timing.rst``            flat 1 to 12, flat timing, the tile port table and the rebudget
+``cluster_congestion.rst``     L to W, the spine's global-route overflow
+``eco.rst``                    the ECO rounds of runs 28 to 33 and M to W
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed

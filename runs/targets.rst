@@ -77,8 +77,8 @@ fault that escapes the assertions still shows in its figures (section 3).
 
 The figures of the runs are listed in the table below against their limits.
 The tile was checked on a copy of the previous run's final database and on
-the rebuilt tile's ``6_final.odb``. The cluster has no final database yet, so
-its figures come from its placed database (``3_place.odb``), given in
+the rebuilt tile's ``6_final.odb``. The cluster had no final database yet, so
+its figures came from its placed database (``3_place.odb``), given in
 ``TARGETS_CLUSTER_DATABASE``.
 
 =========================== ======================= =============== ================= ========

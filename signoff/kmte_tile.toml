@@ -37,7 +37,8 @@ plusargs = ["+test=reset", "+test=swap_reset", "+test=edges", "+test=compute +se
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every tile port is one flop-to-flop path to a station register of the top.
-# The top's side takes 55% of the period, the rest stays inside the tile.
+# The top gets at least 55% of the period in the func mode and 40% in shift,
+# and no -min budget lies after the clock edge (doc/spec.rst 5.1).
 
 [[timing.port]]
 name   = ["clk"]
