@@ -1,0 +1,73 @@
+.. ============================================================================
+.. worst_paths.rst : worst setup and hold paths of both routed levels
+.. ============================================================================
+
+===========
+Worst paths
+===========
+
+1 Report
+========
+
+``make paths`` times each level's routed database with its extracted wires,
+one corner a session, on the functional constraints, and writes the five
+worst setup paths at SS and the five worst hold paths at FF to
+``build/paths``. The cluster is timed on the tile's views of the same corner.
+For each path it gives start, end, slack, logic stages, clock arrivals and
+the largest cell and wire delays, and it adds the worst path that neither ends
+at nor passes a lockup latch. The figures below come from the build of the
+release run (tile run 33 and cluster run W, commit cfd4c3a), read with
+``make -o tile-final -o cluster-final -o tile-abstract paths``. Sign-off's own
+slack for the same databases is in runs/release.rst.
+
+2 Tile
+======
+
+The worst setup paths of the tile at SS are given in the table below. Every
+one runs through the multiply-accumulate logic of a PE, from an operand or
+select register to a product register, and the capture clock comes 30 to 36
+ps before the launch clock.
+
+==========================================================  ==============================================  ========  ======  =======
+Start                                                       End                                             Slack     Stages  Skew
+==========================================================  ==============================================  ========  ======  =======
+``u_nest.g_row[0].g_col[2].u_pe.active[2][0]``              ``...g_row[0].g_col[2].u_pe.product[14]``       +19.1 ps  23      -36.0
+``u_seq.u_birrd.u_stage0_upper.left_out[0]``                ``u_seq.u_birrd.u_stage1_even.left_out[31]``    +21.7 ps  25      -29.4
+``u_nest.g_row[0].g_col[2].u_pe.active[2][0]``              ``...g_row[0].g_col[2].u_pe.product[12]``       +22.4 ps  23      -35.9
+``u_nest.element_select[0][3]``                             ``...g_row[0].g_col[3].u_pe.product[14]``       +22.6 ps  21      -35.6
+``u_nest.g_row[1].g_col[2].u_pe.active[3][4]``              ``...g_row[1].g_col[2].u_pe.product[14]``       +23.6 ps  19      -33.7
+==========================================================  ==============================================  ========  ======  =======
+
+The largest single delays on these paths are full adders and OA/AO cells of
+52 to 68 ps. The paths are limited by the depth of the multiplier's adder
+tree (19 to 25 stages in 943 ps) together with the tree's skew between the
+operand and product registers of a PE.
+
+The worst hold paths at FF are direct links from one scan flop's output to
+the next flop's scan input, and two links into memory pins. The worst is
+``u_seq.u_split_addr_gen.stride_quot_c[5]`` to the scan input of
+``u_load.g_entry[5].stored[6]`` at +16.4 ps with no cell between, where the
+capture clock comes 19.2 ps after the launch clock. The next are 17.0 ps into
+``wd_in[10]`` and 17.2 ps into ``ce_in`` of two memories, each through one
+cell.
+
+3 Cluster
+=========
+
+The cluster's setup WNS at SS is exactly 0. The five worst ends are the
+lockup latches behind the ``scan_in`` ports, which borrow the time that the
+ports' 377 ps input budget and the wires from the west edge take
+(``scan_in[2]`` to ``scan_lockup_in_2``: 6 stages, 161.1 ps of cells, arrival
+1025.2 ps, all taken by borrowing). These paths continue into the tiles
+through the latches.
+
+The worst functional path, which neither ends at nor passes a lockup latch,
+is ``u_status.status_error`` to the ``status_error`` port at +27.4 ps: 5
+stages, launch clock 427.2 ps, 470 ps of output delay, and 248.1 ps of cells,
+the largest the output buffer (68.2 ps) and a hold buffer (54.6 ps) on the way
+to the west pins.
+
+The worst hold path at FF is a scan link between two stations,
+``g_station[6].u_station.g_gather[1].stored[6]`` to the scan input of
+``g_station[5].u_station.g_gather[2].stored[6]`` at +19.5 ps, with the capture
+clock 35.5 ps after the launch clock.
