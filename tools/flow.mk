@@ -49,6 +49,8 @@ endef
 # and the equivalence reference always come from one set of files, however the
 # sources change meanwhile. Synthesis reruns only when the copies' content does.
 # $(1) level, $(2) sources, $(3) macro Liberty files, $(4) further barred cells
+SYNTH_THREADS ?= 4
+
 define synthesize
 	@rm -rf $(BUILD)/$(1)/synth/next && mkdir -p $(BUILD)/$(1)/synth/next
 	@cp $(2) $(BUILD)/$(1)/synth/next/
@@ -67,7 +69,7 @@ define synthesize
 	  SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  SYNTH_STAGES=$(BUILD)/$(1)/synth/stages \
 	  SYNTH_REPORTS=$(BUILD)/$(1)/synth \
-	  SYNTH_THREADS=4 \
+	  SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }; \
 	  grep -E '^(cells|registers|area)|FLOW-040' synth.log; \
 	  echo "$$sum" > inputs.sha; \
@@ -88,9 +90,11 @@ results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # The netlist and the level's own floorplan scripts are passed with -o, so the
 # flow never judges them by date. The content guards above stand in for that.
+# The stages run one at a time, even under make -j, because the flow's rules
+# leave some files undeclared (2_1_floorplan.sdc).
 # $(1) level, $(2) threads, $(3) flow targets
 define orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(BUILD)/$(1)/orfs \
 	  OPENROAD_EXE=$(LAYPNR) \
@@ -112,6 +116,8 @@ PNR_RUN = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(2) $(LAYPNR) -exit $(1
 # changes in the meantime cannot show up as a difference. Where the reference
 # leaves a value to x, the netlist may hold any value there (golden_x).
 # $(1) level, $(2) netlist from the layout, $(3) Liberty files
+EQUIVALENCE_THREADS ?= 4
+
 define equivalence
 	rm -rf $(BUILD)/$(1)/lec && mkdir -p $(BUILD)/$(1)/lec/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
@@ -122,7 +128,7 @@ define equivalence
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/lec/in/stages
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/$(1)/lec/in/reference.found; \
 	  then golden_x=dont_care; else golden_x=free; fi; \
-	sed -e 's|@LEVEL@|$(1)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@LIBS@|$(foreach lib,$(3),$(lib),)|' -e 's|,\]|]|' \
+	sed -e 's|@LEVEL@|$(1)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' -e 's|@LIBS@|$(foreach lib,$(3),$(lib),)|' -e 's|,\]|]|' \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(BUILD)/$(1)/lec/job.yaml
 	cd $(BUILD)/$(1)/lec && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status

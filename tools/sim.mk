@@ -4,6 +4,7 @@
 
 POPPY          ?= poppy
 FOUR_STATE_DIR := $(BUILD)/four_state
+SIM_THREADS    ?= 4
 
 .PHONY: reset-four-state latency
 
@@ -14,7 +15,7 @@ reset-four-state:
 	{ echo $(ROOT)/rtl/kmte_pkg.sv; ls $(ROOT)/rtl/*.sv | grep -v '/kmte_pkg.sv$$'; \
 	  ls $(ROOT)/tb/models/*.sv; echo $(ROOT)/tb/kmte_tb.sv; } > $(FOUR_STATE_DIR)/files.f
 	cd $(ROOT) && status=0; \
-	$(POPPY) sim -f $(FOUR_STATE_DIR)/files.f --top kmte_tb +test=reset > $(FOUR_STATE_DIR)/reset.log 2>&1 || status=$$?; \
+	$(POPPY) sim -f $(FOUR_STATE_DIR)/files.f --top kmte_tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=reset > $(FOUR_STATE_DIR)/reset.log 2>&1 || status=$$?; \
 	grep -E '^(BENCH|ERROR)' $(FOUR_STATE_DIR)/reset.log | head -5; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(FOUR_STATE_DIR)/reset.log)" = "BENCH PASS" ]
 
