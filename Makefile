@@ -14,10 +14,11 @@ include $(ROOT)/scripts/review.mk
 include $(ROOT)/scripts/handoff.mk
 
 .PHONY: all synth floorplan place abstract ci-flow check-floorplan \
-        tile-synth tile-floorplan tile-place-inputs tile-place tile-abstract tile-def \
-        tile-cts tile-grt tile-route tile-final \
+        tile-synth tile-floorplan tile-place-inputs tile-global-place tile-place tile-abstract \
+        tile-def tile-cts tile-grt tile-route tile-final \
         cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route \
-        cluster-final cluster-def bump-sources early pictures clean
+        cluster-final cluster-def bump-sources early early-kmte_tile early-kmte_cluster \
+        pictures clean
 
 all: place
 
@@ -78,7 +79,11 @@ tile-place-inputs: tile-floorplan
 	  $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
 	  $(TILE_RESULTS)/3_1_place_gp_skip_io.odb)
 
-tile-place: tile-place-inputs
+# Global placement alone, the last stage that ci-flow checks
+tile-global-place: tile-place-inputs
+	$(call orfs,kmte_tile,$(PNR_THREADS),$(TILE_RESULTS)/3_3_place_gp.odb)
+
+tile-place: tile-global-place
 	$(call orfs,kmte_tile,$(PNR_THREADS),place)
 
 tile-cts: tile-place
@@ -119,7 +124,7 @@ tile-def: tile-place
 # against the routed tile, with its extracted wires and its tree. The checks
 # of make test stop at placement, and use the placed tile's views instead.
 TILE_VIEWS      := $(BUILD)/kmte_tile/abstract
-TILE_VIEW_STAGE ?= $(if $(filter test early,$(MAKECMDGOALS)),place,final)
+TILE_VIEW_STAGE ?= $(if $(filter test early early-%,$(MAKECMDGOALS)),place,final)
 TILE_VIEW_DB    := $(TILE_RESULTS)/$(if $(filter place,$(TILE_VIEW_STAGE)),3_place,6_final).odb
 TILE_VIEW_SPEF  := $(if $(filter place,$(TILE_VIEW_STAGE)),,$(TILE_RESULTS)/6_final.spef)
 
@@ -207,8 +212,7 @@ cluster-def: cluster-place
 # ----------------------------------------------------------------------------
 # The tile through global placement, its constraints, macros and supplies,
 # the equivalence of its last netlist, and its floorplan targets.
-ci-flow: tile-place-inputs
-	$(call orfs,kmte_tile,$(PNR_THREADS),$(TILE_RESULTS)/3_3_place_gp.odb)
+ci-flow: tile-global-place
 	$(call PNR_RUN,$(ROOT)/scripts/check_design.tcl, \
 	  DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb SDC_FILE=$(ROOT)/constraints/kmte_tile.sdc \
 	  LIB_FILES="$(SLOW_LIBS) $(TILE_MACRO_LIBS)")
@@ -240,15 +244,27 @@ abstract: tile-abstract
 # ----------------------------------------------------------------------------
 SIGNOFF ?= signoff
 
-# Constraints and taps of both placed levels. Both levels are judged before
-# the target fails, each into a folder of its own.
-early: tile-def cluster-def
-	@cd $(ROOT) && status=0; \
-	for level in kmte_tile kmte_cluster; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(PNR_THREADS) --out $(BUILD)/$$level/early \
-	    --early $(BUILD)/$$level/placed.def || status=1; \
+# Constraints and taps of both placed levels, each into a folder of its own.
+# A level is judged as soon as its DEF is written, and keeps its status in a
+# file, so that both levels are judged before the target fails.
+EARLY_LEVELS := kmte_tile kmte_cluster
+
+early: $(addprefix early-,$(EARLY_LEVELS))
+	@failed=""; \
+	for level in $(EARLY_LEVELS); do \
+	  [ "$$(cat $(BUILD)/$$level/early.status)" = 0 ] || failed="$$failed $$level"; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "early failed:$$failed"; exit 1; fi
+
+early-kmte_tile: tile-def
+early-kmte_cluster: cluster-def
+
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	@rm -f $(BUILD)/$*/early.status
+	@cd $(ROOT) && status=0; \
+	$(SIGNOFF) run signoff/$*.toml -j $(PNR_THREADS) --out $(BUILD)/$*/early \
+	  --early $(BUILD)/$*/placed.def || status=1; \
+	echo $$status > $(BUILD)/$*/early.status
 
 # Both levels to GDS, the command at each level, tile first, and the project's
 # own scripts. Every step runs before the target fails, and the summary names

@@ -26,12 +26,25 @@ cases-check:
 # Testbench, mutants and lock, through the sign-off command
 # ----------------------------------------------------------------------------
 function-tile:
-	$(SIGNOFF) run signoff/kmte_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/kmte_tile.function
+	$(SIGNOFF) run signoff/kmte_tile.toml -j $(PNR_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/kmte_tile.function
 
 function-cluster:
-	$(SIGNOFF) run signoff/kmte_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/kmte_cluster.function
+	$(SIGNOFF) run signoff/kmte_cluster.toml -j $(PNR_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/kmte_cluster.function
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: model-check cases-check reset-four-state function-tile function-cluster ci-flow early
+# The checks run as TEST_JOBS jobs of TEST_THREADS threads each. make starts them in this order, so the sign-off runs of both levels
+# start together, and the flow follows in the job that the tile's run frees,
+# since the cluster's run is the longer one. The tile's placed views stand in
+# for the routed ones.
+TEST_CHECKS  := model-check cases-check reset-four-state function-tile function-cluster ci-flow early
+TEST_JOBS    ?= 2
+TEST_THREADS ?= 6
+
+test:
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target $(TEST_CHECKS) \
+	  TILE_VIEW_STAGE=place PNR_THREADS=$(TEST_THREADS) SYNTH_THREADS=$(TEST_THREADS) \
+	  EQUIVALENCE_THREADS=$(TEST_THREADS) SIM_THREADS=$(TEST_THREADS)
