@@ -66,6 +66,22 @@ build of the cluster (335 to 361 s on the placed netlists, 350 to 395 s
 on the routed ones). The tile builds in under a minute, and
 both shifts take 4 s together.
 
+2.1 Routed runs on the 54% outline
+----------------------------------
+
+The flush was repeated on tile run 33 and cluster run W, the state of the
+release build, with the port buffers that every scan port now has. All ten
+chains passed: the tile's two chains of 4,233 and 4,232 flops and the cluster's eight chains of 9,574
+or 9,575 flops each (1,109 or 1,110 top flops, two lockup latches and both chains of
+one tile), in 9,863 shift cycles.
+
+.. code-block:: text
+
+   chain 0  expected 9575 flops, inverting 1  measured 9575 flops, inverting 1  mismatches 0  unknown 0  PASS
+   chain 7  expected 9574 flops, inverting 0  measured 9574 flops, inverting 0  mismatches 0  unknown 0  PASS
+   SCAN PASS  8 chains, 9863 shift cycles
+   SCAN SHIFT PASS
+
 3 Fault run
 ===========
 
