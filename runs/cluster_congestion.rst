@@ -131,7 +131,7 @@ the number of tracks by which gcell edges exceed their adjusted capacity after
 the last congestion round of global routing (all within the reserve, with
 free tracks left). The buffers are those added by repair at global routing,
 for sharper edges and long wires, and by hold repair after the tree and at
-global routing. Run W is the state that the release run builds again.
+global routing. Run W is the state that the sign-off from a clean checkout built again.
 
 =======  ================================================  ========  ======  ===========  =========  ==========  ======
 Run      Change                                            Overflow  Long    Nets with    Edge and   Hold        Top
@@ -166,4 +166,4 @@ reserve.
 The cluster's setup WNS is exactly 0, because the worst end is always a
 lockup latch behind a ``scan_in`` port, which borrows the time it needs. The
 worst path that neither ends at nor passes a lockup latch is given in
-runs/worst_paths.rst for the release run.
+runs/worst_paths.rst for the sign-off build.

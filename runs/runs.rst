@@ -818,7 +818,7 @@ were made on the committed RTL.
      - not kept
    * - W
      - cluster
-     - views of run 33; the state of the release run
+     - views of run 33; the state of the sign-off build
      - -74.3 flow budget, 0 (latch)
      - 
      - +10.7 to +19.5 by the ECO round
@@ -856,6 +856,9 @@ Record                         Runs
 ``flat_timing.rst``            flat 1 to 12, flat timing, the tile port table and the rebudget
 ``cluster_congestion.rst``     L to W, the spine's global-route overflow
 ``eco.rst``                    the ECO rounds of runs 28 to 33 and M to W
+``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
+``worst_paths.rst``            the worst paths of runs 33 and W
+``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed

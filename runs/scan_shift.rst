@@ -70,7 +70,7 @@ both shifts take 4 s together.
 ----------------------------------
 
 The flush was repeated on tile run 33 and cluster run W, the state of the
-release build, with the port buffers that every scan port now has. All ten
+sign-off build, with the port buffers that every scan port now has. All ten
 chains passed: the tile's two chains of 4,233 and 4,232 flops and the cluster's eight chains of 9,574
 or 9,575 flops each (1,109 or 1,110 top flops, two lockup latches and both chains of
 one tile), in 9,863 shift cycles.

@@ -16,9 +16,9 @@ worst setup paths at SS and the five worst hold paths at FF to
 For each path it gives start, end, slack, logic stages, clock arrivals and
 the largest cell and wire delays, and it adds the worst path that neither ends
 at nor passes a lockup latch. The figures below come from the build of the
-release run (tile run 33 and cluster run W, commit cfd4c3a), read with
+sign-off build (tile run 33 and cluster run W, commit cfd4c3a), read with
 ``make -o tile-final -o cluster-final -o tile-abstract paths``. Sign-off's own
-slack for the same databases is in runs/release.rst.
+slack for the same databases is in runs/checkout_signoff.rst.
 
 2 Tile
 ======
