@@ -10,7 +10,7 @@ Tile mutants and the cluster testbench
 ===========
 
 At a release only the cluster testbench counts for the mutant draw of the
-tile. By that testbench alone, sign-off run ``so_mut_before`` caught 26 of the
+tile. By that testbench alone, sign-off run ``mutants 1`` caught 26 of the
 30 mutants of the 'all' draw, exactly the release bar, and 16 of the 20 of the
 control draw. The run used a copy of signoff/kmte_tile.toml without its
 ``[[extra_bench]]`` block, which is not kept in the repository. Its report
@@ -88,10 +88,10 @@ The seven other survivors, put in the same way, pass both.
 3 Figures
 =========
 
-The figures are listed in the table below. Runs ``so_mut_before`` and
-``so_mut`` count the cluster testbench alone, on the same RTL and the same
-draw. Run ``so_tile`` is signoff/kmte_tile.toml as it stands, with the tile
-testbench, and took the bench and mutant checks. Run ``so_cluster`` is
+The figures are listed in the table below. Runs ``mutants 1`` and
+``mutants 2`` count the cluster testbench alone, on the same RTL and the same
+draw. Run ``mutants 3`` is signoff/kmte_tile.toml as it stands, with the tile
+testbench, and took the bench and mutant checks. Run ``bench 1`` is
 signoff/kmte_cluster.toml with the bench and coverage checks.
 
 ========================================= ====================== ======================
@@ -103,15 +103,15 @@ Control draw, cluster testbench alone     16 of 20 (80.0%)       17 of 20 (85.0%
 Control survivors                         91, 95, 102, 109       91, 95, 109
 ========================================= ====================== ======================
 
-The report line of run ``so_mut`` for the control draw and the row of mutant
+The report line of run ``mutants 2`` for the control draw and the row of mutant
 102 are these::
 
     control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
     102,control,caught,"test=edges,cases=r6_collision_r7_multirow_edges_sparse_fill",...
 
-Run ``so_tile`` passed all twelve runs and caught 28 of 30 and 17 of 20,
+Run ``mutants 3`` passed all twelve runs and caught 28 of 30 and 17 of 20,
 mutant 102 now by the cluster testbench. The twelve runs took 16.9 s together
-on a loaded machine. Run ``so_cluster`` passed all twelve runs and kept the
+on a loaded machine. Run ``bench 1`` passed all twelve runs and kept the
 coverage of the cluster at 1787 of 1822 lines (98.1%) and 753 of 781 branches
 (96.4%), the same as before the case.
 
