@@ -151,8 +151,7 @@ two threads a job was not measured.
 
 The measured runs held each job to two threads, because the machine was
 shared. ``TEST_THREADS`` defaults to 6, so that ``make test`` uses 12 of 15
-cores on a machine of its own. That setting has not been timed here on an idle
-machine; the run of section 6 took it under load.
+cores on a machine of its own. Section 6 gives its runs.
 
 6 Run at the default
 ====================
@@ -163,3 +162,6 @@ a sign-off run of the cluster on 8 cores. It passed in 18 min 30 s, with a
 load average of 8.5 at the start and 11.0 at the end (14.3 over the last 15
 minutes). The same checks on commit a12646d, with the single job of the
 earlier ``make test``, had passed in 28 min 34 s under the same load.
+
+On commit 803c74d, which adds only documents, it passed again in 17 min 59.8
+s on an otherwise idle machine (load average 0.03 at the start).

@@ -96,8 +96,8 @@ lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
 early`, as two parallel jobs of six threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
-it took 18 min 30 s on this 15-core machine beside a sign-off run
-(runs/ci_time.rst).
+it took 18 min 0 s on this 15-core machine alone and 18 min 30 s beside a
+sign-off run (runs/ci_time.rst).
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
