@@ -84,13 +84,18 @@ source $::env(KMTE_SDC)
 # The functional constraints hold scan_en at 0, so placement gave its port no
 # buffer and no repair saw its hold to the scan flops, which sign-off checks
 # in the shift mode. It is freed for the rest of the flow and buffered here.
-# Its setup is left out, since it counts only at the 10 ns shift clock and the
-# functional port budget would rebuild its whole tree for nothing.
+# Its setup counts only at the 10 ns shift clock, and the functional port
+# budget would rebuild its whole tree for nothing. A level that has its own
+# limits for it names them in SCAN_EN_TCL; elsewhere its setup is left out.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-insert_buffer -net [get_nets -of_objects [get_ports scan_en]] -buffer_cell BUFx2_ASAP7_75t_R \
-  -buffer_name input_scan_en -net_name scan_en_buffered
+set port_buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [get_ports scan_en]] \
+  -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input_scan_en -net_name scan_en_buffered]]
 estimate_parasitics -placement
+if {[info exists ::env(SCAN_EN_TCL)]} {
+  source $::env(SCAN_EN_TCL)
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Memories onto the register tree

@@ -83,6 +83,8 @@ export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf B
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+# The tiles' scan_en gets a net of its own and the tiles' shift budget.
+export SCAN_EN_TCL            = $(FLOW_DIR)/scan_en.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
