@@ -50,8 +50,11 @@ foreach line $budget_lines {
           lappend latched $pin
         }
       }
+      # The latch holds at the rising edge that the budgets count from, so
+      # the -min side is the same as at every other tile output.
       if {[llength $latched]} {
         set_max_delay -ignore_clock_latency [expr {$limit - $half_period}] -from $latched
+        set_min_delay -ignore_clock_latency [expr {$min + $budget_guard_min}] -from $latched
       }
     } elseif {$direction eq "input"} {
       foreach pin [get_pins u_tile_0/$port] {
