@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_en.tcl : the cluster's scan enable to the tiles, held to their budget
+# scan_en.tcl : scan enable of the tiles, held to their budget
 # ============================================================================
 # Sourced by post_cts.tcl once scan_en is freed and its port buffered, with
 # the port buffer in port_buffer.
