@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 if {![llength $tile_pins]} {
   error "scan_en.tcl: no block with a scan_en pin"
 }
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_tiles]
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_tile_driver]
 set net    [odb::dbNet_create $block scan_en_tiles]
 [lindex [signal_iterms $driver INPUT] 0] connect $feed
 [lindex [signal_iterms $driver OUTPUT] 0] connect $net
