@@ -46,6 +46,8 @@ cluster R  setup -22.5 ps, hold +15.8 ps   setup -17.8 ps, hold +22.6 ps   5,210
 cluster S  setup -25.6 ps, hold +11.9 ps   setup -25.0 ps, hold +18.7 ps   474 hold buffers, 7 nets routed
 cluster W  setup -74.3 ps, hold +10.7 ps   setup -76.2 ps, hold +19.5 ps   1,047 hold buffers, 69 nets
                                                                            routed
+cluster X  setup -96.5 ps, hold +12.2 ps   setup -96.5 ps, hold +17.7 ps   1,046 hold buffers, 87 nets
+                                                                           routed
 =========  ==============================  ==============================  ===============================
 
 From run P on, the cluster's negative setup in the flow is that of the tile
@@ -53,6 +55,6 @@ budgets of constraints/kmte_cluster.flow.sdc, on the paths from the lockup
 latches to the tiles' ``scan_in[0]`` pins. Such a path counts from the latch's
 open edge and includes the time that the latch borrows at its input, which the
 round cannot win back on the path itself. Flat timing measures these ports
-within budget (runs/flat_timing.rst, flat 12), and sign-off times the real
+within budget (runs/flat_timing.rst, flat 12 and 13), and sign-off times the real
 paths. Round R repaired hold to the flow's 20 ps and added 5,210 buffers,
 which led to the 10 ps of the later rounds.

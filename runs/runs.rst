@@ -836,6 +836,26 @@ were made on the committed RTL.
      - not run
      - not taken
      - flat
+   * - X
+     - cluster
+     - views of run 33; the tiles' scan_en on a net of its own, latched scan outputs held to their -min budget; the state of the release build
+     - -96.5 flow budget, 0 (latch)
+     - 
+     - +12.2 to +17.7 by the ECO round
+     - 258
+     - 0
+     - 5,890
+     - 38,956
+   * - flat 13
+     - tile, cluster
+     - run X with run 33: FLAT PASS, every port margin positive (runs/flat_timing.rst)
+     - 0
+     - 0
+     - +31.6 / +16.4
+     - not run
+     - not run
+     - not taken
+     - flat
 
 3 Records
 =========
@@ -853,9 +873,9 @@ Record                         Runs
 ``tile_ir_grid.rst``           25 and ir 1, denser M5 straps for the tile's drop
 ``cluster_route.rst``          I and J, cluster tree and routing
 ``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
-``flat_timing.rst``            flat 1 to 12, flat timing, the tile port table and the rebudget
+``flat_timing.rst``            flat 1 to 13, flat timing, the tile port table and the rebudget
 ``cluster_congestion.rst``     L to W, the spine's global-route overflow
-``eco.rst``                    the ECO rounds of runs 28 to 33 and M to W
+``eco.rst``                    the ECO rounds of runs 28 to 33 and M to X
 ``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
 ``worst_paths.rst``            the worst paths of runs 33 and W
 ``ci_time.rst``                time of make test before and after parallel jobs

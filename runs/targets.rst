@@ -126,11 +126,18 @@ Tile utilization            tile run 33             54.1%           54%, 1 point
 Tile SLVT                   tile run 33             7.88%           28%               Met
 Cluster channels            cluster run W           10.15 um        12 um             Met
 Cluster SLVT                cluster run W           6.57%           28%               Met
+Cluster channels            cluster run X           10.15 um        12 um             Met
+Cluster SLVT                cluster run X           13.76%          28%               Met
 =========================== ======================= =============== ================= ========
 
 Tile run 33 holds 37,561 standard cells of 5,824.4 um2 beside 2,528 um2 of
-memories in a core of 15,425.6 um2, and cluster run W 38,364 top cells of
-5,747.1 um2.
+memories in a core of 15,425.6 um2, cluster run W 38,364 top cells of 5,747.1
+um2, and cluster run X 38,956 top cells of 5,890.4 um2. The top's SLVT cells
+went from 2,521 in run W to 5,362 in run X. Both runs leave the tree with
+about as many (1,499 and 1,219), and the rest come from the repair after
+global routing, which sizes all cells together for slack and area and took
+another path in run X. The sign-off power of the cluster moved from 638.6 to
+638.9 mW.
 
 3 Fault runs
 ============
