@@ -165,3 +165,7 @@ earlier ``make test``, had passed in 28 min 34 s under the same load.
 
 On commit 803c74d, which adds only documents, it passed again in 17 min 59.8
 s on an otherwise idle machine (load average 0.03 at the start).
+
+On commit 0b7d49c, on a new machine of the same size, it passed in 17 min
+49.0 s beside the release run of both levels on 8 cores (load average 1.66 at
+the start and 10.59 at the end).
