@@ -131,7 +131,8 @@ the number of tracks by which gcell edges exceed their adjusted capacity after
 the last congestion round of global routing (all within the reserve, with
 free tracks left). The buffers are those added by repair at global routing,
 for sharper edges and long wires, and by hold repair after the tree and at
-global routing. Run W is the state that the sign-off from a clean checkout built again.
+global routing. Run W is the state that the sign-off from a clean checkout built
+again, and run X that of the release run (runs/release.rst).
 
 =======  ================================================  ========  ======  ===========  =========  ==========  ======
 Run      Change                                            Overflow  Long    Nets with    Edge and   Hold        Top
@@ -150,6 +151,8 @@ S        a buffer at every port, ECO hold to 10 ps         25        not     not
                                                                      kept                            2,382
 W        budgets within the planned port shares            200       507     6,663        6,219      5,609 +     38,364
                                                                                                      3,082
+X        the tiles' scan_en on a net of its own            258       509     6,577        6,203      5,625 +     38,956
+                                                                                                     3,032
 =======  ================================================  ========  ======  ===========  =========  ==========  ======
 
 Detailed routing ended with no marker in every run. The spread placement
@@ -157,8 +160,10 @@ lengthens the wires: the long wires rose from 623 in run M to 753 in run N,
 and the top holds 38,364 cells in run W against 35,798 in run M. Hold repair
 after global routing rises too, since the spine's registers lie further apart and the tree's skew
 between them grows. The overflow moves with the placement of the logic
-between runs at one setting (25 in S, 200 in W), and it stays within the
-reserve.
+between runs at one setting (25 in S, 200 in W, 258 in X), and it stays within
+the reserve. In run X it falls to 205 tracks on 204 edges after the repairs at
+global routing (``GRT-9010`` in ``5_1_grt.log``), and the ECO round adds 1,046
+hold buffers on the routed database (runs/eco.rst).
 
 5 Worst functional path
 =======================
@@ -166,4 +171,4 @@ reserve.
 The cluster's setup WNS is exactly 0, because the worst end is always a
 lockup latch behind a ``scan_in`` port, which borrows the time it needs. The
 worst path that neither ends at nor passes a lockup latch is given in
-runs/worst_paths.rst for the sign-off build.
+runs/worst_paths.rst for the release build.

@@ -180,6 +180,8 @@ flat 10   32          U            the same before the two west tiles only      
 flat 11   32          V            ``scan_en`` tree held to its shift budget            shift hold fails
 flat 12   33          W            budgets kept within the planned port shares         scan_en -67.1 ps,
                                                                                        scan out hold -8.1 ps
+flat 13   33          X            ``scan_en`` of the tiles on a net of its own,       FLAT PASS, every
+                                   latched scan outputs held to their ``-min``         margin positive
 ========  ==========  ===========  ==================================================  ====================
 
 Flat 5 showed that the top does not keep to a budget by itself. The cluster
@@ -209,39 +211,76 @@ the larger of its figure and the share, and the smaller of its hold figure and
 step.
 
 Flat 12 timed cluster run W with tile run 33 on this set. It ended ``FLAT
-FAIL`` on two port margins, and every flat path met: setup 0 at SS (the
-worst end is again a lockup latch behind ``scan_in``, which borrows), hold
-+31.6 ps at SS and +16.4 ps at FF in both modes, insertion 463.7 ps and a
-spread of 59.4 ps. The table below gives, for each port group, the budget and
+FAIL`` on two port margins while every flat path met: ``scan_en`` reached
+``u_tile_0`` in shift at 5412.1 ps against its 5345 ps budget (-67.1 ps), and
+``scan_out[1]`` of ``u_tile_0`` could change 8.1 ps earlier than its ``-min``
+budget of 0 allows at SS. The causes, read on the routed database of run W,
+were these:
+
+- ``scan_en`` was one net to every scan flop of the top and the eight tile
+  pins. The layout flow holds it by case analysis until the tree is built and
+  then left its setup out, so repair buffered it for slew alone, and the tile
+  pins sat at the far ends of the chains: 24 buffers and 1,400 ps from the
+  port to ``u_tile_0`` at SS. Delay buffers (T, U) and a flow limit on the
+  shared tree (V) moved the figure without holding it. In run V the tiles'
+  ``-min`` budget for ``scan_en`` was still 290 ps, and flat 11 gives a hold
+  figure of 1180.2 ps and a setup figure of 6144.6 ps there, so the
+  ``-min`` side padded the same chains.
+- The flow's ``-max`` limit from a latched scan output starts the path at the
+  tile pin and cuts every other path from it, so no hold check reached the
+  lockup latch behind ``scan_out[1]`` and hold repair never saw it.
+
+Run X mends both in the cluster flow (flow/kmte_cluster/scan_en.tcl,
+constraints/kmte_cluster.flow.sdc). After the tree, the eight tile pins get a
+buffer and net of their own behind the port buffer, with a limit of the tile
+shift budget less the cluster's shift input delay and the 30 ps guard (1315
+ps from the port), and at least 10 ps; the other ``scan_en`` paths get a setup
+limit of three quarters of what the shift period leaves in place of the
+flow's false path. The latched scan outputs get the same ``-min`` limit as
+every other tile output. The tile is unchanged: its databases with the new
+flow scripts are bit-identical to run 33's.
+
+Flat 13 timed cluster run X with tile run 33 and ended ``FLAT PASS``: setup 0
+at SS (the worst end is again a lockup latch behind ``scan_in``, which
+borrows), hold +31.6 ps at SS and +16.4 ps at FF in both modes (both inside
+``u_tile_1``), insertion 460.2 ps and a spread of 58.5 ps, with every port
+margin positive. The table below gives, for each port group, the budget and
 the worst flat figure before the rebudget (flat 4, first constraints) and
-after it (flat 12), in ps, with the instance of the worst figure after. Setup
+after it (flat 13), in ps, with the instance of the worst figure after. Setup
 is at SS, hold the worse of SS and FF. A margin is the budget less the figure
 for setup and the figure less the budget for hold.
 
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
-Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat    Margin  Worst     Min   Flat 4 Margin Min  Flat   Margin Worst
+Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat 13 Margin  Worst     Min   Flat 4 Margin Min  Flat13 Margin Worst
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
-desc        in     func   519   395.1   123.9   519   379.0   140.0   u_tile_0  0     26.6   26.6   0    19.1   19.1   u_tile_3 FF
-desc        out    func   519   460.7   58.3    525   355.4   169.6   u_tile_4  0     26.7   26.7   0    105.3  105.3  u_tile_5 FF
-ld          in     func   519   565.1   -46.1   630   565.0   65.0    u_tile_5  0     51.4   51.4   0    35.0   35.0   u_tile_6 FF
-ld          out    func   519   457.4   61.6    520   353.6   166.4   u_tile_4  0     20.9   20.9   -5   106.9  111.9  u_tile_5 FF
-dr          in     func   519   431.8   87.2    519   395.5   123.5   u_tile_4  0     63.0   63.0   0    71.2   71.2   u_tile_5 FF
-dr          out    func   519   475.7   43.3    540   514.0   26.0    u_tile_7  0     2.2    2.2    -25  71.3   96.3   u_tile_1 FF
-rst_n, sts  in     func   519   173.0   346.0   519   188.5   330.5   u_tile_5  0     34.1   34.1   0    26.2   26.2   u_tile_6 FF
-rst_n, sts  out    func   519   407.9   111.1   519   336.8   182.2   u_tile_3  0     18.7   18.7   -10  92.2   102.2  u_tile_1 FF
-scan        in     func   519   637.2   -118.2  700   677.9   22.1    u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
-scan        out    func   519   554.6   -35.6   615   480.3   134.7   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
-scan        in     shift  4000  5075.6  -1075.6 5140  5085.3  54.7    u_tile_0  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
-scan        out    shift  4000  5083.1  -1083.1 5145  5008.8  136.2   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
-scan_en     in     shift  4000  5281.2  -1281.2 5345  5412.1  -67.1   u_tile_0  0     319.2  319.2  0    307.3  307.3  u_tile_6 FF
+desc        in     func   519   395.1   123.9   519   382.2   136.8   u_tile_0  0     26.6   26.6   0    21.5   21.5   u_tile_7 FF
+desc        out    func   519   460.7   58.3    525   350.6   174.4   u_tile_4  0     26.7   26.7   0    109.7  109.7  u_tile_1 FF
+ld          in     func   519   565.1   -46.1   630   513.9   116.1   u_tile_5  0     51.4   51.4   0    30.8   30.8   u_tile_6 FF
+ld          out    func   519   457.4   61.6    520   335.2   184.8   u_tile_0  0     20.9   20.9   -5   109.1  114.1  u_tile_5 FF
+dr          in     func   519   431.8   87.2    519   370.3   148.7   u_tile_4  0     63.0   63.0   0    81.5   81.5   u_tile_6 FF
+dr          out    func   519   475.7   43.3    540   484.1   55.9    u_tile_3  0     2.2    2.2    -25  68.9   93.9   u_tile_1 FF
+rst_n, sts  in     func   519   173.0   346.0   519   189.4   329.6   u_tile_5  0     34.1   34.1   0    26.6   26.6   u_tile_6 FF
+rst_n, sts  out    func   519   407.9   111.1   519   334.4   184.6   u_tile_0  0     18.7   18.7   -10  95.3   105.3  u_tile_5 FF
+scan        in     func   519   637.2   -118.2  700   697.0   3.0     u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    func   519   554.6   -35.6   615   565.7   49.3    u_tile_7  0     25.9   25.9   0    27.4   27.4   u_tile_1 FF
+scan        in     shift  4000  5075.6  -1075.6 5140  5068.6  71.4    u_tile_1  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    shift  4000  5083.1  -1083.1 5145  5094.2  50.8    u_tile_7  0     25.9   25.9   0    27.4   27.4   u_tile_1 FF
+scan_en     in     shift  4000  5281.2  -1281.2 5345  4866.0  479.0   u_tile_7  0     319.2  319.2  0    141.0  141.0  u_tile_0 FF
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
 
-The two misses stand in signoff/pending. ``scan_en`` is held by case analysis
-in the layout flow's functional constraints, so its tree to the tiles is
-built by repair without any target, and its figure at the tiles moved by up
-to 130 ps between runs S, U and W. The scan output of ``u_tile_0`` feeds the
-top's lockup latch, whose hold figure counts the tile's own output timing
-(8.1 ps short of 0 at SS).
+The scan inputs in the func mode keep the least margin, 3.0 ps at
+``u_tile_7/scan_in[0]``. Scan data reach a tile only in shift, where the same
+pins keep 71.4 ps, and the func figure comes from the lockup latch, which
+opens half a period late and passes data that arrives while it is open. The
+cluster flow itself reports that path group 96.5 ps over its budget
+(``5_4_eco_before.rpt`` of run X, ``u_tile_7/scan_in[0]``), because its limit
+from the latch counts from the latch's opening edge with the 30 ps guard, so
+its figure is a bound and not the flat figure.
+
+The runs are recorded in this folder as follows: flat 13 is ``make -j 4
+flat-timing`` on tile run 33 and cluster run X, and its summary and port
+figures are those of the release build, which rebuilt both runs from a clean
+checkout (runs/release.rst).
 
 3 Fault runs
 ============

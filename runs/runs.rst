@@ -874,10 +874,11 @@ Record                         Runs
 ``cluster_route.rst``          I and J, cluster tree and routing
 ``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
 ``flat_timing.rst``            flat 1 to 13, flat timing, the tile port table and the rebudget
-``cluster_congestion.rst``     L to W, the spine's global-route overflow
+``cluster_congestion.rst``     L to X, the spine's global-route overflow
 ``eco.rst``                    the ECO rounds of runs 28 to 33 and M to X
 ``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
-``worst_paths.rst``            the worst paths of runs 33 and W
+``release.rst``                release 1.0, make signoff --release from a clean checkout of 0b7d49c (runs 33, X, flat 13)
+``worst_paths.rst``            the worst paths of runs 33 and X
 ``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies

@@ -82,6 +82,20 @@ one tile), in 9,863 shift cycles.
    SCAN PASS  8 chains, 9863 shift cycles
    SCAN SHIFT PASS
 
+The flush was then made on cluster run X, in which the tiles' ``scan_en`` has
+a buffer and net of its own. In the first clean ``make signoff`` of that flow
+(commit 4e18f1f) the simulator refused the routed cluster netlist, because the
+buffer and its net had the same name, and the check failed as the lines below
+show. With the buffer renamed, all ten chains passed on the working build of
+run X with the same lengths and cycles as above, and again in the release
+build (runs/release.rst).
+
+.. code-block:: text
+
+   %Error: .../kmte_cluster.v:149055:20: Unsupported in C: Instance has the same name as variable: 'scan_en_tiles'
+   ERROR kmte_cluster: simulator build failed, see .../scan_shift/sim/kmte_cluster.build.log
+   SCAN SHIFT FAIL
+
 3 Fault run
 ===========
 

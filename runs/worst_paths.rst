@@ -15,10 +15,19 @@ worst setup paths at SS and the five worst hold paths at FF to
 ``build/paths``. The cluster is timed on the tile's views of the same corner.
 For each path it gives start, end, slack, logic stages, clock arrivals and
 the largest cell and wire delays, and it adds the worst path that neither ends
-at nor passes a lockup latch. The figures below come from the build of the
-sign-off build (tile run 33 and cluster run W, commit cfd4c3a), read with
-``make -o tile-final -o cluster-final -o tile-abstract paths``. Sign-off's own
-slack for the same databases is in runs/checkout_signoff.rst.
+at nor passes a lockup latch. The figures below come from the release build
+(tile run 33 and cluster run X), read with ``make -o tile-final -o
+cluster-final -o tile-abstract paths`` after the release run. Sign-off's own
+slack for the same databases is in runs/release.rst. The summary of that read
+is given below.
+
+.. code-block:: text
+
+   level         corner check      worst  stages no lockup  stages  worst path without a lockup latch
+   kmte_tile     slow   setup       19.1      23      19.1      23  u_nest.g_row[0].g_col[2].u_pe.active[2][0]$_DFF_P_/QN to u_nest.g_row[0].g_col[2].u_pe.product[14]$_DFF_P_/D
+   kmte_tile     fast   hold        16.4       0      16.4       0  u_seq.u_split_addr_gen.stride_quot_c[5]$_DFF_P_/QN to u_load.g_entry[5].stored[6]$_DFF_P_/SI
+   kmte_cluster  slow   setup        0.0       7      91.3       5  u_status.status_code[0]$_DFFE_PP_/QN to status_code[0]
+   kmte_cluster  fast   hold        15.7       3      18.9       0  u_load_dist.bus_data[144]$_DFF_P_/QN to u_cfg_decode.stage_data[16]$_DFF_P_/SI
 
 2 Tile
 ======
@@ -57,17 +66,17 @@ cell.
 The cluster's setup WNS at SS is exactly 0. The five worst ends are the
 lockup latches behind the ``scan_in`` ports, which borrow the time that the
 ports' 377 ps input budget and the wires from the west edge take
-(``scan_in[2]`` to ``scan_lockup_in_2``: 6 stages, 161.1 ps of cells, arrival
-1025.2 ps, all taken by borrowing). These paths continue into the tiles
+(``scan_in[2]`` to ``scan_lockup_in_2``: 7 stages, 175.4 ps of cells, arrival
+1025.6 ps, all taken by borrowing). These paths continue into the tiles
 through the latches.
 
 The worst functional path, which neither ends at nor passes a lockup latch,
-is ``u_status.status_error`` to the ``status_error`` port at +27.4 ps: 5
-stages, launch clock 427.2 ps, 470 ps of output delay, and 248.1 ps of cells,
-the largest the output buffer (68.2 ps) and a hold buffer (54.6 ps) on the way
-to the west pins.
+is ``u_status.status_code[0]`` to the ``status_code[0]`` port at +91.3 ps: 5
+stages, launch clock 425.0 ps, 470 ps of output delay, and 178.4 ps of cells,
+the largest a repair buffer (59.8 ps) on the way to the west pins. In cluster
+run W the worst was ``status_error`` at +27.4 ps, whose path run X rebuilt.
 
-The worst hold path at FF is a scan link between two stations,
-``g_station[6].u_station.g_gather[1].stored[6]`` to the scan input of
-``g_station[5].u_station.g_gather[2].stored[6]`` at +19.5 ps, with the capture
-clock 35.5 ps after the launch clock.
+The worst hold path at FF is ``scan_in[0]`` into its lockup latch at +15.7
+ps, through three buffers, and the worst between registers is a scan link,
+``u_load_dist.bus_data[144]`` to the scan input of
+``u_cfg_decode.stage_data[16]``, at +18.9 ps with no cell between.
