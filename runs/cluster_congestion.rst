@@ -162,7 +162,7 @@ after global routing rises too, since the spine's registers lie further apart an
 between them grows. The overflow moves with the placement of the logic
 between runs at one setting (25 in S, 200 in W, 258 in X), and it stays within
 the reserve. In run X it falls to 205 tracks on 204 edges after the repairs at
-global routing (``GRT-9010`` in ``5_1_grt.log``), and the ECO round adds 1,046
+global routing (the last congestion report in ``5_1_grt.log``), and the ECO round adds 1,046
 hold buffers on the routed database (runs/eco.rst).
 
 5 Worst functional path
