@@ -18,11 +18,11 @@ M9 supply mesh.
 
 The geometry in these notes is that of flow/common/geometry.mk and the two
 level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk).
-The measured figures come from the latest routed runs, tile run 33 and
-cluster run W, timed flat as flat 12 (runs/runs.rst, runs/flat_timing.rst).
-The sign-off drop and power were measured on earlier runs on the first tile
-outline of 126.36 um, and each of those figures names its run. Figures that
-rest on the memories' abstract, typical-only views are estimates (section 10).
+The measured figures come from the routed runs of the release build, tile
+run 33 and cluster run X, timed flat as flat 13 (runs/runs.rst,
+runs/flat_timing.rst, runs/release.rst).
+Figures that rest on the memories' abstract, typical-only views are
+estimates (section 10).
 
 2 Floorplan
 ===========
@@ -168,21 +168,21 @@ view carries the insertion delay of the tile (section 4.2), so the tree
 reaches each tile pin that much earlier than the spine's registers.
 
 The latest clock arrival at the flop and memory clock pins, counted from the
-cluster ``clk`` pin, is given in the table below for the slow corner (flat 12,
-cluster run W with tile run 33 in all eight instances, runs/flat_timing.rst).
+cluster ``clk`` pin, is given in the table below for the slow corner (flat 13,
+cluster run X with tile run 33 in all eight instances, runs/flat_timing.rst).
 
 ==========  ======  ==============  ============
 Sinks       Count   Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ============
-Top flops    8,878  406.1           442.2
-Tile flops  67,720  405.3           457.1
-Memories        96  404.2           463.7
+Top flops    8,878  403.4           439.8
+Tile flops  67,720  402.7           453.6
+Memories        96  401.6           460.2
 ==========  ======  ==============  ============
 
-The latest arrival is 463.7 ps at SS and 319.2 ps at FF, against the limit of
-595 ps. The spread of the latest arrivals is 59.4 ps at SS and 57.5 ps at FF,
-against 100 ps (flat 12). For the chip's clock tree the cluster ``clk`` pin is
-one sink, with 404.2 ps to 463.7 ps of latency behind it at SS.
+The latest arrival is 460.2 ps at SS and 316.1 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 58.5 ps at SS and 56.6 ps at FF,
+against 100 ps (flat 13). For the chip's clock tree the cluster ``clk`` pin is
+one sink, with 401.6 ps to 460.2 ps of latency behind it at SS.
 
 4.2 Tile insertion delay
 ------------------------
@@ -265,38 +265,36 @@ The flat figure of a port is the ``-max`` or ``-min`` delay that gives the
 port's first or last cell in the tile the arrival or required time that it has
 in the flat cluster (runs/flat_timing.rst, section 1). The table below gives,
 for each port group, the budget and the worst flat figure before the rebudget
-(flat 4, first constraints) and after it (flat 12), in ps, with the instance
+(flat 4, first constraints) and after it (flat 13), in ps, with the instance
 of the worst figure after. Setup is at SS, hold the worse of SS and FF. A
 margin is the budget less the figure for setup and the figure less the budget
 for hold.
 
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
-Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat    Margin  Worst     Min   Flat 4 Margin Min  Flat   Margin Worst
+Group       Dir    Mode   Max   Flat 4  Margin  Max   Flat 13 Margin  Worst     Min   Flat 4 Margin Min  Flat13 Margin Worst
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
-desc        in     func   519   395.1   123.9   519   379.0   140.0   u_tile_0  0     26.6   26.6   0    19.1   19.1   u_tile_3 FF
-desc        out    func   519   460.7   58.3    525   355.4   169.6   u_tile_4  0     26.7   26.7   0    105.3  105.3  u_tile_5 FF
-ld          in     func   519   565.1   -46.1   630   565.0   65.0    u_tile_5  0     51.4   51.4   0    35.0   35.0   u_tile_6 FF
-ld          out    func   519   457.4   61.6    520   353.6   166.4   u_tile_4  0     20.9   20.9   -5   106.9  111.9  u_tile_5 FF
-dr          in     func   519   431.8   87.2    519   395.5   123.5   u_tile_4  0     63.0   63.0   0    71.2   71.2   u_tile_5 FF
-dr          out    func   519   475.7   43.3    540   514.0   26.0    u_tile_7  0     2.2    2.2    -25  71.3   96.3   u_tile_1 FF
-rst_n, sts  in     func   519   173.0   346.0   519   188.5   330.5   u_tile_5  0     34.1   34.1   0    26.2   26.2   u_tile_6 FF
-rst_n, sts  out    func   519   407.9   111.1   519   336.8   182.2   u_tile_3  0     18.7   18.7   -10  92.2   102.2  u_tile_1 FF
-scan        in     func   519   637.2   -118.2  700   677.9   22.1    u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
-scan        out    func   519   554.6   -35.6   615   480.3   134.7   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
-scan        in     shift  4000  5075.6  -1075.6 5140  5085.3  54.7    u_tile_0  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
-scan        out    shift  4000  5083.1  -1083.1 5145  5008.8  136.2   u_tile_7  0     25.9   25.9   0    -8.1   -8.1   u_tile_0 SS
-scan_en     in     shift  4000  5281.2  -1281.2 5345  5412.1  -67.1   u_tile_0  0     319.2  319.2  0    307.3  307.3  u_tile_6 FF
+desc        in     func   519   395.1   123.9   519   382.2   136.8   u_tile_0  0     26.6   26.6   0    21.5   21.5   u_tile_7 FF
+desc        out    func   519   460.7   58.3    525   350.6   174.4   u_tile_4  0     26.7   26.7   0    109.7  109.7  u_tile_1 FF
+ld          in     func   519   565.1   -46.1   630   513.9   116.1   u_tile_5  0     51.4   51.4   0    30.8   30.8   u_tile_6 FF
+ld          out    func   519   457.4   61.6    520   335.2   184.8   u_tile_0  0     20.9   20.9   -5   109.1  114.1  u_tile_5 FF
+dr          in     func   519   431.8   87.2    519   370.3   148.7   u_tile_4  0     63.0   63.0   0    81.5   81.5   u_tile_6 FF
+dr          out    func   519   475.7   43.3    540   484.1   55.9    u_tile_3  0     2.2    2.2    -25  68.9   93.9   u_tile_1 FF
+rst_n, sts  in     func   519   173.0   346.0   519   189.4   329.6   u_tile_5  0     34.1   34.1   0    26.6   26.6   u_tile_6 FF
+rst_n, sts  out    func   519   407.9   111.1   519   334.4   184.6   u_tile_0  0     18.7   18.7   -10  95.3   105.3  u_tile_5 FF
+scan        in     func   519   637.2   -118.2  700   697.0   3.0     u_tile_7  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    func   519   554.6   -35.6   615   565.7   49.3    u_tile_7  0     25.9   25.9   0    27.4   27.4   u_tile_1 FF
+scan        in     shift  4000  5075.6  -1075.6 5140  5068.6  71.4    u_tile_1  0     80.3   80.3   0    52.2   52.2   u_tile_3 FF
+scan        out    shift  4000  5083.1  -1083.1 5145  5094.2  50.8    u_tile_7  0     25.9   25.9   0    27.4   27.4   u_tile_1 FF
+scan_en     in     shift  4000  5281.2  -1281.2 5345  4866.0  479.0   u_tile_7  0     319.2  319.2  0    141.0  141.0  u_tile_0 FF
 =========== ====== ====== ===== ======= ======= ===== ======= ======= ========= ===== ====== ====== ==== ====== ====== =========
 
-Flat 12 meets setup at SS with a worst slack of 0 ps, at a lockup latch behind
+Flat 13 meets setup at SS with a worst slack of 0 ps, at a lockup latch behind
 ``scan_in`` that borrows the time it needs, and hold with +31.6 ps at SS and
-+16.4 ps at FF, in both modes. It ended ``FLAT FAIL`` on two port margins,
-although every flat path met. ``scan_en`` reaches ``u_tile_0`` 67.1 ps after
-its shift budget, because the layout flow holds it by case analysis and its
-tree to the tiles is built by repair without a target. Its figure moved by up
-to 130 ps between cluster runs S, U and W. The scan output of ``u_tile_0``
-feeds the top's lockup latch, whose hold figure counts the tile's own output
-timing, and it may change 8.1 ps before its ``-min`` budget of 0 at SS. The 23
++16.4 ps at FF, in both modes, and every port group holds its budget in all
+eight instances. The least margin is 3.0 ps, at ``u_tile_7/scan_in[0]`` in
+the func mode, where scan data are not used; the same pin keeps 71.4 ps in
+shift. The two misses of flat 12 (``scan_en`` in shift -67.1 ps, one scan
+output's hold -8.1 ps) were mended in the cluster flow (section 5.3). The 23
 unread descriptor bits have no cell behind them and are not timed.
 
 5.3 Budgets in the cluster flow
@@ -314,7 +312,8 @@ Paths                                  Limits
 From the top to a tile input           ``-max`` budget less 30 ps, ``-min`` budget plus 10 ps
 From a tile output into the top        ``-max`` budget less 30 ps, ``-min`` budget plus 10 ps
 Lockup latch to a tile ``scan_in``     ``-max`` budget less 30 ps less half a period
-Tile ``scan_out`` to a lockup latch    ``-max`` budget less 30 ps less half a period
+Tile ``scan_out`` to a lockup latch    ``-max`` budget less 30 ps less half a period, ``-min`` budget plus 10 ps
+Cluster ``scan_en`` to a tile          shift budget less the cluster's shift input delay less 30 ps, at least 10 ps
 =====================================  ===========================================================
 
 The 30 ps leave room for the skew between the top's registers and the tile's
@@ -322,7 +321,11 @@ reference register. The tile's own check at an input pin is switched off in
 the flow, because the budget takes its place. The scan paths count from the
 latches' open edge, half a period after the budgets' edge, and a scan output
 that feeds the same tile's next chain (``scan_out[0]`` to ``scan_in[1]``)
-keeps its own check. ``scan_en`` and ``scan_mode`` get no budget in the flow.
+keeps its own check. ``scan_en`` is held by case analysis until the clock
+tree is built and freed after it, and the eight tile ``scan_en`` pins then get
+a buffer and net of their own behind the port buffer, held to their shift
+budget (flow/kmte_cluster/scan_en.tcl). ``scan_mode`` gets no budget in the
+flow.
 The sign-off command, flat timing and the hand-off views use
 constraints/kmte_cluster.sdc without these lines.
 
@@ -394,11 +397,10 @@ ends at the pin edge (flow/common/scan_stitch.tcl). The order follows
 placement and changes from run to run, so it is read from the hand-off
 netlists. No scan DEF is written.
 
-The chains are given in the table below (``make scan-shift`` on tile run 27
-and cluster run L, runs/scan_shift.rst). All ten chains flushed with their
-traced length and polarity. The flush was not repeated on tile run 33 and
-cluster run W, which have as many flops at each level (flat 12 counts 8,878
-top flops, the synchronizer's two among them, and 8,465 in each tile).
+The chains are given in the table below (``make scan-shift`` on tile run 33
+and cluster run X in the release build, runs/scan_shift.rst and
+runs/release.rst). All ten chains flushed with their traced length and
+polarity.
 
 =========  ==========  ===========  ==========  =========
 Level      Chains      Spine flops  Length      Inverting
@@ -482,21 +484,21 @@ grid and the core's west edge have not moved since, so the M9 straps stand at
 the same places on the current die (the first VDD strap at x = 9.28 um), and
 the array places the same 66 VDD and 55 VSS pads on 555.984 um by 297.0 um.
 
-The drops measured by the sign-off command on the sustained workload's
-activity at the typical corner are given in the table below. The cluster's
-analysis counts each tile at the power of the tile's sign-off run, fed at its
-pin shapes. Both runs were made on the 126.36 um tile outline.
+The drops measured by the sign-off command in the release run, on the
+sustained workload's activity at the typical corner, are given in the table
+below. The cluster's analysis counts each tile at the power of the tile's
+sign-off run, fed at its pin shapes.
 
 =========  ======  =========  =========  =========================================
 Level      Share   VDD        VSS        Run
 =========  ======  =========  =========  =========================================
-Tile       0.5%    0.39%      0.40%      sign-off 7, tile run 27
-Top        2.5%    0.77%      0.98%      sign-off 9, cluster run L
-Sum        3%      1.16%      1.38%
+Tile       0.5%    0.39%      0.39%      tile run 33, runs/release.rst
+Top        2.5%    1.01%      1.10%      cluster run X, runs/release.rst
+Sum        3%      1.40%      1.50%
 =========  ======  =========  =========  =========================================
 
-The power behind them is 78.8 mW a tile, of which 63.4 mW are memories
-(sign-off 5 and 7), and 637.5 mW for the cluster (sign-off 8, cluster run K).
+The power behind them is 79.0 mW a tile, of which 63.4 mW are memories, and
+638.9 mW for the cluster (same runs).
 
 9 Routing layers
 ================
@@ -529,7 +531,7 @@ Figure                               Reason
 ===================================  ==============================================================
 Memory paths at SS and FF            The typical view, derated by 10% each way in the tile constraints
 Tile insertion delay (section 4.2)   Memory clock pin loads from the typical view
-Power, 78.8 mW a tile, 637.5 mW      The specification's 3 and 4 mW a memory on top of the view's power
+Power, 79.0 mW a tile, 638.9 mW      The specification's 3 and 4 mW a memory on top of the view's power
 Static drop (section 8.2)            That power, and the memories' abstract supply pins
 DRC and LVS inside the memories      The GDS holds the memories as empty cells
 ===================================  ==============================================================

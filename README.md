@@ -12,53 +12,52 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 
 ![Routed cluster](doc/pictures/kmte_cluster.png)
 
-**Status: both levels signed off, not released.** One `make signoff` from a
-clean checkout of commit cfd4c3a, with an empty build folder, built both
-levels to GDS and gave **SIGNOFF PASS** at both: kmte_tile with 28 checks
-and kmte_cluster with 30 checks, drc included (runs/checkout_signoff.rst,
-runs/signoff.csv). Flat timing of both levels with extracted parasitics meets
-at both corners in both modes in all eight tile contexts, and the clock meets
-its insertion and skew limits. Of the own checks, flat timing fails on two
-tile port budgets in one tile (scan_en in shift -67.1 ps, one scan output's
-hold -8.1 ps), and the other four pass. The two misses stand in
-[signoff/pending](signoff/pending); so the release run (`--release`) and the
-v1.0 tag are not made.
+**Status: released as 1.0.** One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit 0b7d49c, with an empty build folder, built both
+levels to GDS (tile run 33, cluster run X) and gave **SIGNOFF PASS** at both
+with the release bars: kmte_tile with 29 checks and kmte_cluster with 31
+checks, drc included. The own checks passed in the same run: flat timing of
+both levels with extracted parasitics meets in all eight tile contexts, at
+both corners and in both modes, with every tile port group within its budget
+(runs/release.rst, runs/flat_timing.rst). Release 1.0 is that commit, tagged
+`v1.0`, and later commits change only records and documents. signoff/pending
+is empty. What stays open is listed at the end.
 
 The RTL is frozen at commit 9315e86. From there on an RTL change needs a
 reason from a report, a review or a failing test, recorded in runs/. The tile
 is sized for 54% utilization from its placed area: 5,824 um2 of standard
 cells and 2,528 um2 of memories in a 124.2 um square core inside a 128.52 um
-tile (tile run 33), and the cluster die is 555.984 um by 297.0 um.
+tile, and the cluster die is 555.984 um by 297.0 um.
 
 ## Targets and results
 
 The table below gives each target of the specification against the result of
-the sign-off build (commit cfd4c3a: tile run 33, cluster run W, built from a
-clean checkout by `make signoff`) and the record that holds it. Figures that
-rest on the memories' abstract or typical-only views are estimates.
+the release run (commit 0b7d49c: tile run 33, cluster run X and flat 13,
+runs/release.rst) and the check that measured it. Figures that rest on the
+memories' abstract or typical-only views are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Sustained workload | at least 88 MACs per cycle | 97.48 | testbench `+test=workload` in both sign-off runs |
+| Sustained workload | at least 88 MACs per cycle | 97.48 | testbench `+test=workload`, both sign-off runs |
 | Tile outline | 16,300 to 16,800 um2 (54% utilization) | 16,517 um2, 54.1% of cells and memories over the core | tile sign-off, `make targets` |
 | Cluster die | at most 168,000 um2 | 165,127 um2 | cluster sign-off |
 | Tile cells after synthesis | 25,000 planned, 50,000 ceiling | 31,374 | tile sign-off |
 | Top cells after synthesis | 14,000 planned, 28,000 ceiling | 17,994 | cluster sign-off |
-| Tile setup and hold, routed and extracted | no negative slack | setup +22.2 ps, hold +15.6 ps | tile sign-off, SIGNOFF PASS |
-| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows; worst functional path +27.4 ps), hold +18.8 ps | cluster sign-off |
-| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +31.6 ps (SS) and +16.4 ps (FF), both modes | flat 12, runs/flat_timing.rst |
-| Insertion delay to every flop and macro | at most 595 ps | 463.7 ps | flat 12 |
-| Skew across the cluster | at most 100 ps | 59.4 ps spread of all clock arrivals | flat 12 |
-| Tile port budgets in every context | the one rebudgeted set holds | every group but two: scan_en in shift -67.1 ps, one scan output hold -8.1 ps (open) | flat 12, runs/flat_timing.rst |
-| Routing | no router markers, no global-route overflow | 0 markers at both levels; 200 tracks over the adjusted capacity at global routing, within the reserve | runs/cluster_congestion.rst |
-| Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles on one cycle | `make latency`, runs/targets.rst |
-| Row sums to bank | at most 6 cycles | 3 to 6 cycles | `make latency`, runs/targets.rst |
+| Tile setup and hold, routed and extracted | no negative slack | setup +22.2 ps, hold +15.6 ps | tile sign-off |
+| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows; worst functional path +91.3 ps), hold +13.3 ps | cluster sign-off, runs/worst_paths.rst |
+| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +31.6 ps (SS) and +16.4 ps (FF), both modes | flat 13, `make flat-timing` |
+| Insertion delay to every flop and macro | at most 595 ps | 460.2 ps | flat 13 |
+| Skew across the cluster | at most 100 ps | 58.5 ps spread of all clock arrivals | flat 13 |
+| Tile port budgets in every context | the one rebudgeted set holds | every group, least margin +3.0 ps (scan_in in func, u_tile_7) | flat 13, runs/flat_timing.rst |
+| Routing | no router markers, no global-route overflow | 0 markers at both levels; 258 tracks over the adjusted capacity at the cluster's global routing, within the reserve (open) | both sign-off runs, cluster run X, runs/cluster_congestion.rst |
+| Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles on one cycle | `make latency` |
+| Row sums to bank | at most 6 cycles | 3 to 6 cycles | `make latency` |
 | Top channels | at most 12 um | 10.15 um | `make targets` |
-| SLVT cells | at most 28% per level | tile 7.9%, top 6.6% | `make targets` |
+| SLVT cells | at most 28% per level | tile 7.9%, top 13.8% | `make targets` |
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | both sign-off runs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.10% top, estimates | both sign-off runs |
-| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.6 mW cluster, estimates | both sign-off runs |
-| Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone (28 of 30 with the tile testbench), cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
+| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.10% top (VSS; VDD 1.01%), estimates | both sign-off runs |
+| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.9 mW cluster, estimates | both sign-off runs |
+| Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone, cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
 | Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists | `make scan-shift` |
 
 ## Use
@@ -96,8 +95,8 @@ lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
 early`, as two parallel jobs of six threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
-it took 18 min 0 s on this 15-core machine alone and 18 min 30 s beside a
-sign-off run (runs/ci_time.rst).
+it took 18 min 0 s on this 15-core machine alone and 17 min 49 s beside the
+release run (runs/ci_time.rst).
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
@@ -116,31 +115,51 @@ build/ holds every output and can be a link to a larger disk.
 | doc/ | Specification, interface, review findings, integration notes, pictures |
 | runs/ | Run table and records of the runs that decided something |
 
+## Deliverables
+
+The deliverable list of the specification is matched to the repository in the
+table below. Nothing on it is missing. No ECO has been asked of the frozen
+design, so there is no eco/ folder of patches.
+
+| Deliverable | Where |
+|---|---|
+| RTL and its testbench | rtl/, tb/kmte_tb.sv (and the tile testbench tb/kmte_tile_tb.sv) |
+| Constraints by mode | constraints/kmte_tile.sdc, constraints/kmte_tile.shift.sdc, constraints/kmte_cluster.sdc, constraints/kmte_cluster.shift.sdc |
+| Synthesis | tools/synth.tcl |
+| Scan | flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl, flow/kmte_cluster/scan_stitch.tcl |
+| Floorplan | flow/common/geometry.mk, flow/\*/config.mk, flow/\*/pins.tcl, flow/\*/macros.tcl |
+| Power grid | flow/\*/pdn.tcl, flow/kmte_tile/pin_segments.tcl, flow/kmte_cluster/spine_stacks.tcl |
+| Placement | flow/\*/config.mk, flow/common/place_repair.tcl |
+| Clock tree | flow/common/pre_cts.tcl, flow/kmte_cluster/pre_cts.tcl, flow/common/post_cts.tcl, flow/kmte_cluster/scan_en.tcl |
+| Routing | flow/\*/config.mk, flow/kmte_cluster/final_rc.tcl |
+| ECO | flow/common/eco.tcl (`make tile-eco`, `make cluster-eco`) |
+| Sign-off | signoff/ |
+| Documents | doc/spec.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst |
+| Run records | runs/ |
+| Hand-off views | `make handoff` (scripts/handoff.mk) |
+
 ## Open items
 
-Every miss of the sign-off build stands in [signoff/pending](signoff/pending)
-with its figure. Beyond that list:
+signoff/pending is empty. The items below stay open beside it.
 
-- **Two tile port budgets** (signoff/pending). After the one rebudget, flat
-  timing meets every path, and every port group holds its budget in all
-  eight instances but two: `scan_en` reaches `u_tile_0` 67.1 ps after its
-  5345 ps shift budget, and one scan output of `u_tile_0` may change 8.1 ps
-  before its `-min` budget of 0 allows. `scan_en` is held by case analysis in
-  the layout flow, so its tree is not held to the budget
-  (runs/flat_timing.rst).
-- **Release 1.0 is not made.** `signoff run --release` needs an empty
-  signoff/pending, so it has not been run, and no tag is set.
-- **Global routing** of the cluster ends 200 tracks over the adjusted capacity
-  on 200 gcell edges, all within the routing reserve, which detailed routing
-  clears. The two causes in the spine (the rail via stacks and the packed
-  placement) were removed, which took the figure from 2,521 tracks
-  (runs/cluster_congestion.rst).
+- **Global routing** of the cluster ends 258 tracks over the adjusted
+  capacity, all within the routing reserve, which detailed routing clears
+  with no marker. The two causes in the spine (the rail via stacks and the
+  packed placement) were removed, which took the figure from 2,521 tracks
+  (runs/cluster_congestion.rst). Detailed routing therefore starts with
+  overflow, against the aim of none.
 - **Tile mutants.** By the cluster testbench alone the tile draw catches 26
   of 30, exactly the release bar; the four survivors cannot be seen at the
   cluster ports (runs/tile_mutants.rst).
 - **Stations.** The placer does not put each station under its tile column,
   because synthesis flattens the top; the flow holds the station-to-tile
   paths to the tile budgets instead.
+- **Scan inputs in the functional mode** keep the least flat margin, 3.0 ps
+  at `u_tile_7/scan_in[0]`, behind the lockup latches (runs/flat_timing.rst).
+- **Deck windows.** drc ran the deck on the windows that the sign-off command
+  draws, 36 of the tile's 169 and 336 of the cluster's 1,680, and found no
+  judged marker. The other windows were not checked in the release run. The
+  memories are empty cells in the GDS, so the deck does not see inside them.
 - **Memory estimates.** The memories have abstract, typical-only views, so
   their timing, power and drop figures are estimates.
 - **Hand-off SDC.** The tile and cluster constraints load `at_mean_arrival`
