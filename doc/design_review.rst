@@ -30,7 +30,7 @@ The findings of the first review are listed in the table below.
      - serious
      - A descriptor queue in the tile lets a second ExecuteStreaming start 34 cycles after issue, a Write that ends early in one tile start the next descriptor on different cycles, and a layout followed by an Execute wait for split-factor products.
      - No queue in the tile. The top issues a descriptor only when its engine is idle in all eight tiles. Write runs in its own drain engine. Layout products finish within the layout's busy time. Holds depend only on descriptors.
-     - ``+test=r1_issue``, with assertions that every issue is on the pins of all tiles one cycle later and meets an idle engine, and ``make latency``, which measures the start in all eight tiles 3 cycles after issue (runs/targets.rst)
+     - ``+test=r1_issue``, with assertions that every issue is on the pins of all tiles one cycle later and meets an idle engine, and ``make latency``, which measures the start in all eight tiles 3 cycles after issue in the release run (runs/targets.rst, runs/release.rst)
    * - R2
      - serious
      - Sum 10 holds 100. Accumulates of +10 to sum 10, +20 to sum 12 and +30 to sum 10 on consecutive cycles: the third read misses the first write, and one forwarding register no longer holds it, so 130 is written instead of 140.
@@ -75,7 +75,7 @@ The findings of the first review are listed in the table below.
      - serious
      - The macros alone draw 2.7 W/mm2 over the tile of the plan (0.0102 mm2). At 3.5 to 4 W/mm2 with the stock grid, the top's share of the 3% drop limit is used up.
      - The split is 0.5% for the tile and 2.5% for the top, and the top mesh is sized for 4 W/mm2 over the tiles.
-     - Sign-off ir at each level, estimates: at most 0.40% in the tile (tile run 27, runs/tile_signoff.rst) and 0.98% at the top (cluster runs K and L, runs/cluster_signoff.rst)
+     - Sign-off ir at each level, estimates: 0.39% in the tile (tile run 33) and 1.10% at the top (cluster run X), release run, runs/release.rst
    * - m1
      - minor
      - A scan enable registered at the tile pin captures on the first shift edge.

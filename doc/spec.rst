@@ -365,17 +365,17 @@ so about 3.3% would follow at 4 W/mm2. The static drop limit of 3% is therefore
 split as 0.5% inside the tile and 2.5% at the top. The drops of the two levels
 add.
 
-The power run of the sustained workload gives 78.8 mW a tile (full tile
-sign-off runs on tile runs 26 and 27). The logic takes 15.4 mW, as estimated.
+The power run of the sustained workload gives 79.0 mW a tile (tile run 33 of
+the release run, runs/release.rst). The logic takes 15.6 mW, as estimated.
 The memories take 63.4 mW, because the sign-off power adds the 3 and 4 mW of
 each memory to the access power of its Liberty view, so the power and drop
 figures err on the high side. Over the 128.52 um outline that is 4.8 W/mm2.
 The M8 and M9 pitch of 12.5 um was chosen for this power, where a resistance
 model of one bump's cell gave 1.5% of drop in the mesh against 3.6% at 25 um
-(runs/cluster_signoff.rst). The sign-off drop is at most 0.40% in the tile
-(tile run 27, runs/tile_signoff.rst) and 0.98% at the top (cluster runs K and
-L, runs/cluster_signoff.rst), both measured on the 126.36 um outline. Figures
-that rest on the abstract SRAM views are estimates.
+(runs/cluster_signoff.rst). In the release run the sign-off drop is 0.39% in
+the tile on both rails (tile run 33) and 1.10% at the top on VSS, against
+1.01% on VDD (cluster run X), so the two levels together drop 1.50% at most.
+Figures that rest on the abstract SRAM views are estimates.
 
 8 Sustained throughput
 ======================
@@ -418,4 +418,7 @@ ROWS   Rows per chunk  Predicted  Measured on RTL  Tile cells
 Only ``ROWS`` = 4 reaches the 88 MACs per cycle of the specification with
 margin, so it is the size chosen, although ``ROWS`` = 3 lies nearer the
 25,000-cell estimate. The testbench prints the measured rate as
-``FIGURE macs_per_cycle``.
+``FIGURE macs_per_cycle``. In the release run the workload took 17,869 cycles
+at 97.48 MACs per cycle in the sign-off runs of both levels, and the tile
+synthesized to 31,374 cells (tile run 33 and cluster run X,
+runs/release.rst, runs/signoff.csv).

@@ -71,6 +71,10 @@ Mutants                         26 of 30, 17 of 20
 Router and deck markers         0, 0 judged (24,567 in rules that stock blocks break)
 ==============================  ==========================================
 
+The deck ran on 36 of the tile's 169 windows, which the command draws, and
+the other windows were not checked in this run. The memories are empty cells
+in the GDS, taken as their LEF pins.
+
 3 Cluster
 =========
 
