@@ -1,5 +1,5 @@
 .. ============================================================================
-.. targets.rst : utilization, channels, SLVT and the fixed latencies
+.. targets.rst : layout, flow and latency targets outside sign-off
 .. ============================================================================
 
 =====================================
@@ -12,20 +12,37 @@ Targets outside the sign-off command
 ``make targets`` runs ``scripts/check_targets.tcl`` in a layout session on the
 final database of each level (``6_final.odb``) and fails when either level
 misses a target. The databases are the make variables
-``TARGETS_TILE_DATABASE`` and ``TARGETS_CLUSTER_DATABASE``. The script prints
-one ``FIGURE`` line per figure and one ``FAULT:`` line per miss. A database
-that cannot be read, holds another level or has no standard cells is a fault.
-The figures are counted as the table below gives them.
+``TARGETS_TILE_DATABASE`` and ``TARGETS_CLUSTER_DATABASE``. The cluster is
+also judged on its placed database (``TARGETS_PLACED_DATABASE``) and on the
+logs of its global routing and ECO stages (``TARGETS_ROUTE_LOG`` and
+``TARGETS_ECO_LOG``). These default to ``3_place.odb``, ``5_1_grt.log`` and
+``5_4_eco.log`` of the build that holds the cluster's final database, and the
+output folder is ``TARGETS_DIR``. The script prints one ``FIGURE`` line per
+figure and one ``FAULT:`` line per miss. A database that cannot be read, holds
+another level or has no standard cells is a fault, and so is a log that is
+missing or lacks the lines that a check reads. The figures are counted as the
+table below gives them.
 
-=================================== ====================================================================== ==============================
-Figure                              Counted                                                                Limit
-=================================== ====================================================================== ==============================
-``utilization_pct``                 Standard cells and macros over the core, without fill, taps and decaps 54%, within 1 point, tile only
-``utilization_with_physical_pct``   The same with fill, tap and decap cells                                Reported only
-``channel_max_um``                  Widest free gap from a tile edge to the next tile or the core edge     12 um, cluster only
-``spine_um``                        Gap between the south row and the flipped north row                    Reported only
-``slvt_pct``                        Cells whose master name ends in ``_SL``, over all standard cells       28% at each level
-=================================== ====================================================================== ==============================
+==================================== ======================================================================== ===================================
+Figure                               Counted                                                                  Limit
+==================================== ======================================================================== ===================================
+``utilization_pct``                  Standard cells and macros over the core, without fill, taps and decaps   54%, within 1 point, tile only
+``utilization_with_physical_pct``    The same with fill, tap and decap cells                                  Reported only
+``channel_max_um``                   Widest free gap from a tile edge to the next tile or the core edge       12 um, cluster only
+``spine_um``                         Gap between the south row and the flipped north row                      Reported only
+``slvt_pct``                         Cells whose master name ends in ``_SL``, over all standard cells         28% at each level
+``station_N_x_um``, ``_y_um``        Mean of the cell centres of station N (``g_station[N].u_station``)       x within ``u_tile_N``, cluster only
+``station_N_in_column_pct``          Share of its cells centred within ``u_tile_N`` widened by half a channel At least 90%, cluster only
+``station_N_cells``                  Cells found for station N                                                At least 1, cluster only
+``UNIT_cells``, ``_x_um``, ``_y_um`` The same for ``u_issue``, ``u_egress``, ``u_load_dist``, ``u_ingress``   Reported only
+``route_overflow_tracks``            Last overflow that the router reports in the global routing stage        0 tracks, cluster only
+``route_overflow_first_tracks``      Total of the first overflow table of that stage                          Reported only
+``eco_before_setup_wns_ps``          Setup WNS reported by the ECO round before it repairs                    Not below 0 ps, cluster only
+``eco_before_hold_wns_ps``           Hold WNS of the same report                                              Not below 0 ps, cluster only
+``added_buffers``                    Buffers and hold cells in the final but not the placed database          At most 8,000, cluster only
+``added_buffers_GROUP``              The same by name prefix (``hold``, ``load_slew``, ``rebuffer``, other)   Reported only
+``standard_cells``                   Standard cells of the final database, counted as for the SLVT share      Reported only
+==================================== ======================================================================== ===================================
 
 Standard cells are all instances that are neither macros nor physical-only
 cells. Fill and decap cells are found by their LEF class CORE_SPACER and taps
@@ -34,6 +51,33 @@ Tie cells and clock tree buffers count. The judged utilization leaves out the
 physical-only cells because fill brings every final database close to full
 rows. The spine holds the top logic, so it is no channel and is not held to
 12 um.
+
+A station's cells are the standard cells whose instance name starts with
+``g_station[N].u_station`` followed by ``.`` or ``/``, with the escapes of the
+database's names removed, so a flattened and a hierarchical netlist are read
+alike. The channel is the narrowest gap between neighbouring tile columns on
+the placed tiles (10.15 um in cluster run X, so the span grows by 5.08 um on
+each side). Today's flattened netlist keeps the station's name on registers
+and clock gates only, so the station figures cover those cells and leave out
+the station's logic.
+
+The overflow is read from the global routing log by ``tools/grt_overflow.awk``.
+The router prints a table of overflow per layer after its full route, and a
+single summary line after every later route that ends with overflow. The
+first figure is the table's total and the last is the latest of these
+reports. A route that ends without overflow prints no summary line, so an
+incremental route that clears the overflow would leave the earlier figure
+standing and fail the check. That case has not been seen in a run. The slack
+before the ECO round is taken from the last ``FLW-0931 ECO before`` line of the
+ECO log, because ``5_4_eco_before.rpt`` holds the worst paths but not that
+line.
+
+An added buffer is an instance of the final database whose name the placed
+database does not hold and whose master is ``BUF*`` or ``HB*``. Cells named
+``clkbuf*`` or ``clkload*`` and every cell with a pin on a net of sig type
+CLOCK belong to the clock tree and are left out. Added inverters are listed
+in the log but not counted. The placed database is read after the final one,
+so the buffer section runs last.
 
 ``make latency`` runs the testbench in the simulator with
 ``tb/kmte_latency_probe.sv`` bound into ``kmte_cluster``, for the sustained
@@ -139,6 +183,118 @@ global routing, which sizes all cells together for slack and area and took
 another path in run X. The sign-off power of the cluster moved from 638.6 to
 638.9 mW.
 
+2.2 Cluster targets on release 1.0
+----------------------------------
+
+The four cluster targets of stations, overflow, ECO slack and added buffers
+were run on the build of release 1.0 (tile run 33 and cluster run X),
+from the repository with the command below. The placed database and the two
+logs came from the defaults, and ``TARGETS_DIR`` was a scratch folder outside
+the repository. The run took under two seconds.
+
+.. code-block:: sh
+
+   rel=/var/cache/kmte/rel_build
+   make targets TARGETS_DIR=$scratch/targets \
+     TARGETS_TILE_DATABASE=$rel/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.odb \
+     TARGETS_CLUSTER_DATABASE=$rel/kmte_cluster/orfs/results/asap7/kmte_cluster/base/6_final.odb
+
+The tile's figures did not change (54.1%, 96.7% with physical cells, and
+7.88% SLVT), and neither did the cluster's earlier ones. Run X misses all four
+new targets, as the table below gives.
+
+=============================== ======================================= ================ ========
+Target                          Measured on cluster run X               Limit            Result
+=============================== ======================================= ================ ========
+Station centroid in its column  Outside for stations 0, 3, 4 and 7      Every station    Missed
+Station cells in their column   9.9% to 85.3%                           At least 90%     Missed
+Overflow after global routing   205 tracks (258 in the first table)     0 tracks         Missed
+Setup WNS before the ECO round  -96.5 ps                                Not below 0 ps   Missed
+Hold WNS before the ECO round   12.2 ps                                 Not below 0 ps   Met
+Buffers added after placement   16,035                                  At most 8,000    Missed
+=============================== ======================================= ================ ========
+
+The stations are measured on the cells that keep their name in the flattened
+netlist, 651 scan flops and 7 clock gates in each. Their figures are listed in the table
+below, with the x-span of each tile. All eight centroids lie between x = 202
+and 310 um, near the middle of the spine. The centroids of the outer columns'
+stations are 64 to 117 um outside their tiles' spans, and the inner columns'
+stations keep less than 90% of their cells in their columns.
+
+======= ===== ================== ================= =========
+Station Cells Centroid (x, y) um Tile span x, um   In column
+======= ===== ================== ================= =========
+0       658   212.05, 134.57     10.37 to 138.89   27.5%
+1       658   242.33, 135.51     149.04 to 277.56  62.5%
+2       658   292.98, 137.80     287.71 to 416.23  60.2%
+3       658   309.26, 140.47     426.38 to 554.90  9.9%
+4       658   202.53, 154.15     10.37 to 138.89   23.1%
+5       658   233.18, 156.21     149.04 to 277.56  85.3%
+6       658   294.37, 153.85     287.71 to 416.23  64.6%
+7       658   309.44, 150.89     426.38 to 554.90  9.9%
+======= ===== ================== ================= =========
+
+The other units of the top are reported only, as the table below gives.
+
+============== ===== ==================
+Unit           Cells Centroid (x, y) um
+============== ===== ==================
+u_issue        214   200.82, 153.91
+u_egress       689   141.49, 146.50
+u_load_dist    295   162.24, 153.85
+u_ingress      2,377 84.03, 156.66
+============== ===== ==================
+
+The global routing stage reported 258 tracks of overflow at the end of its
+full route, then 222 after the repair of slew and capacitance, 228 after the
+timing repair and 205 after power recovery. The setup miss before the ECO
+round lies on ``scan_in[0]`` of ``u_tile_7`` (-96.52 ps), ``u_tile_3``,
+``u_tile_6`` and ``u_tile_2``, as ``5_4_eco_before.rpt`` lists.
+
+The added buffers are split by name in the table below. The counts that the
+stage logs give for inserted buffers add up to 15,906 (the hold and
+``load_slew`` rows). The check counts 129 more, which are 127 of the 128
+buffers that the setup repair inserted after the clock tree and the two
+``scan_en`` drivers of the flow's own scripts. The 2 added inverters are not
+counted, and the 362 buffers that the same setup repair removed do not reduce
+the figure. The cluster's final database holds 38,956 standard cells.
+
+============== ====== ======================================================
+Name prefix    Count  Inserted by
+============== ====== ======================================================
+``hold``       9,703  Hold repair: 5,625 after the tree, 3,032 at global
+                      routing, 1,046 in the ECO round
+``load_slew``  6,203  Slew and capacitance repair at global routing
+``rebuffer``   127    Setup repair after the clock tree
+Other          2      ``input_scan_en`` and ``scan_en_tile_driver``
+Total          16,035
+============== ====== ======================================================
+
+The fault lines of the run were the following.
+
+.. code-block:: text
+
+   FAULT: g_station[0].u_station centroid at x = 212.05 um is outside u_tile_0 (10.37 to 138.89 um)
+   FAULT: g_station[0].u_station has 27.5% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[1].u_station has 62.5% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[2].u_station has 60.2% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[3].u_station centroid at x = 309.26 um is outside u_tile_3 (426.38 to 554.90 um)
+   FAULT: g_station[3].u_station has 9.9% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[4].u_station centroid at x = 202.53 um is outside u_tile_4 (10.37 to 138.89 um)
+   FAULT: g_station[4].u_station has 23.1% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[5].u_station has 85.3% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[6].u_station has 64.6% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[7].u_station centroid at x = 309.44 um is outside u_tile_7 (426.38 to 554.90 um)
+   FAULT: g_station[7].u_station has 9.9% of its 658 cells in its column, under 90.0%
+   FAULT: global routing ends with 205 tracks of overflow, over 0
+   FAULT: setup WNS before the ECO round is -96.5 ps
+   FAULT: 16035 buffers added after placement, over 8000
+   check_targets: 15 faults
+
+No fix was tried here. The targets are meant for the next cluster build,
+whose netlist keeps the hierarchy, so that the stations can be placed with
+their columns.
+
 3 Fault runs
 ============
 
@@ -155,6 +311,13 @@ Bad input                                           Report                      
 ``SLVT_LIMIT=5``, both levels                       SLVT share 9.83% is over 5.0% (5.84% at the cluster)  FAULT at each level
 Cluster's own ``6_final.odb``, which is missing     cannot read ...kmte_cluster/base/6_final.odb           FAULT, exit 1
 Tile database given as the cluster                  does not hold the level kmte_cluster                  FAULT, exit 1
+Release 1.0 cluster, run X                          as listed in section 2.2                              15 FAULT lines, exit 1
+Global routing log replaced by the ECO log          no overflow read from the global routing log ...      FAULT, exit 1
+ECO log replaced by the global routing log          no slack before the ECO round in ...5_1_grt.log       FAULT, exit 1
+Both logs given as missing files                    cannot read the ECO log, no overflow read from ...    FAULT at each, exit 1
+Placed database given as a missing file             reading the placed database ... failed                FAULT, exit 1
+Tile's ``3_place.odb`` given as the cluster's       3_place.odb does not hold the level kmte_cluster      FAULT, exit 1
+Run X with station 5's cells renamed                no cell of g_station[5].u_station found               FAULT, exit 1
 Tile 7 descriptor pins behind two registers         started 5 cycles after issue, 2 cycles apart          LATENCY FAIL, both runs
 One register between the sequencer and the banks    received a sum 7 cycles after its row left            LATENCY FAIL, edges run
 =================================================== ===================================================== ===========================
@@ -190,8 +353,34 @@ new register. The banks then asserted a drain read in a cycle with an
 accumulate and the testbench failed on egress data before any multi-pass
 row, so that version was not used.
 
+The new cluster checks were also seen to pass on good inputs, as the table
+below lists. The two changed databases were copies of run X written by short
+layout sessions in a scratch folder, and none of these inputs is kept in the
+repository.
+
+=================================================== ===================================================
+Good input                                          Figures
+=================================================== ===================================================
+Run X with every station cell moved into its tile   100.0% in every column, centroids within the tiles
+Scratch global route without overflow               0 tracks first and last
+ECO log of tile run 33                              setup 19.1 ps and hold 16.4 ps before the round
+Final database of run X given as its placed one     0 buffers added
+=================================================== ===================================================
+
+The route without overflow was a global route of tile run 33's
+``4_1_cts.odb`` on M2 to M6 at 5% layer adjustment. Its table ended with a
+total of 0 and no summary line followed it.
+
 4 Not checked
 =============
+
+The cluster targets of section 2.2 were run on release 1.0 only, and not on
+the repository's own build folder. No database with a hierarchical netlist
+exists yet, so the ``/`` separator in station names was tried on a list of
+names only. The case of an incremental route that clears all overflow has not
+been seen in a log, and section 1 gives how the check reads it. The added
+buffers are matched by name, so a buffer that is removed after placement and
+inserted again under a name that the placed database holds is not counted.
 
 ``make targets`` fails today on the cluster, because its final database does
 not exist. The cluster's channel and SLVT figures above are those of placement

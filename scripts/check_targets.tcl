@@ -1,5 +1,5 @@
 # ============================================================================
-# check_targets.tcl : utilization, channel and SLVT targets of a level
+# check_targets.tcl : layout and flow targets of one level
 # ============================================================================
 
 set faults 0
@@ -41,6 +41,9 @@ set utilization_target 54.0
 set utilization_points [limit UTILIZATION_POINTS 1.0]
 set channel_limit      [limit CHANNEL_LIMIT 12.0]
 set slvt_limit         [limit SLVT_LIMIT 28.0]
+set station_share      90.0
+set overflow_limit     0
+set added_buffer_limit 8000
 
 # ----------------------------------------------------------------------------
 # Database
@@ -76,6 +79,7 @@ set logic_area    0.0
 set physical_area 0.0
 set logic_cells   0
 set slvt_cells    0
+set standard      {}
 set physical      [dict create]
 set macros        {}
 
@@ -101,6 +105,7 @@ foreach inst [$block getInsts] {
   }
   set logic_area [expr {$logic_area + $area}]
   incr logic_cells
+  lappend standard $inst
   if {[string match *_SL $name]} {
     incr slvt_cells
   }
@@ -181,8 +186,9 @@ if {$level eq "kmte_cluster"} {
     fault "[llength $tiles] kmte_tile instances placed, 8 expected"
     verdict
   }
-  set widest  0
-  set spine   ""
+  set widest     0
+  set spine      ""
+  set column_gap ""
   set reported [dict create]
   foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tiles] {
     set box [$tile getBBox]
@@ -198,6 +204,7 @@ if {$level eq "kmte_cluster"} {
       } else {
         set between [$neighbour getName]
         set key [lsort [list [$tile getName] $between]]
+        set column_gap [expr {$column_gap eq "" ? $free : min($column_gap, $free)}]
       }
       if {[dict exists $reported $key]} continue
       dict set reported $key 1
@@ -218,6 +225,94 @@ if {$level eq "kmte_cluster"} {
 }
 
 # ----------------------------------------------------------------------------
+# Stations under their columns
+# ----------------------------------------------------------------------------
+# Cells are found by the name prefix of their instance, with '.' or '/' after
+# it. A flattened netlist keeps that prefix on registers only, so the figures
+# of such a netlist leave out the station's logic.
+proc unit_cells {cells prefix} {
+  set found {}
+  foreach inst $cells {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first $prefix. $name] == 0 || [string first $prefix/ $name] == 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc centroid {cells} {
+  set x 0.0
+  set y 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
+if {$level eq "kmte_cluster"} {
+  if {$column_gap eq ""} {
+    fault "no channel found between tile columns"
+    set column_gap 0
+  }
+  set margin [expr {$column_gap / 2.0}]
+  puts [format "stations judged on the tile spans widened by %.2f um a side" [expr {$margin / $dbu}]]
+
+  for {set index 0} {$index < 8} {incr index} {
+    set station "g_station\[$index\].u_station"
+    set cells [unit_cells $standard $station]
+    set tile [$block findInst u_tile_$index]
+    if {$tile eq "NULL"} {
+      fault "u_tile_$index not found"
+      continue
+    }
+    if {[llength $cells] == 0} {
+      fault "no cell of $station found"
+      continue
+    }
+    set box [$tile getBBox]
+    set left  [$box xMin]
+    set right [$box xMax]
+    lassign [centroid $cells] x y
+    set within 0
+    foreach inst $cells {
+      set cell [$inst getBBox]
+      set centre [expr {([$cell xMin] + [$cell xMax]) / 2.0}]
+      if {$centre >= $left - $margin && $centre <= $right + $margin} {
+        incr within
+      }
+    }
+    set share [expr {100.0 * $within / [llength $cells]}]
+    puts [format "%s: %d cells, centroid (%.2f, %.2f) um, u_tile_%d from x = %.2f to %.2f um" \
+            $station [llength $cells] [expr {$x / $dbu}] [expr {$y / $dbu}] $index \
+            [expr {$left / $dbu}] [expr {$right / $dbu}]]
+    figure station_${index}_cells [llength $cells]
+    figure station_${index}_x_um [format %.2f [expr {$x / $dbu}]]
+    figure station_${index}_y_um [format %.2f [expr {$y / $dbu}]]
+    figure station_${index}_in_column_pct [format %.1f $share]
+    if {$x < $left || $x > $right} {
+      fault [format "%s centroid at x = %.2f um is outside u_tile_%d (%.2f to %.2f um)" \
+               $station [expr {$x / $dbu}] $index [expr {$left / $dbu}] [expr {$right / $dbu}]]
+    }
+    if {$share < $station_share} {
+      fault [format "%s has %.1f%% of its %d cells in its column, under %s%%" \
+               $station $share [llength $cells] $station_share]
+    }
+  }
+
+  foreach unit {u_issue u_egress u_load_dist u_ingress} {
+    set cells [unit_cells $standard $unit]
+    figure ${unit}_cells [llength $cells]
+    if {[llength $cells] == 0} continue
+    lassign [centroid $cells] x y
+    figure ${unit}_x_um [format %.2f [expr {$x / $dbu}]]
+    figure ${unit}_y_um [format %.2f [expr {$y / $dbu}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
 # Standard cells are every instance that is neither a macro nor a
@@ -227,6 +322,137 @@ puts [format "SLVT cells %d of %d standard cells" $slvt_cells $logic_cells]
 figure slvt_pct [format %.2f $share]
 if {$share > $slvt_limit} {
   fault [format "SLVT share %.2f%% is over %s%%" $share $slvt_limit]
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings of the cluster
+# ----------------------------------------------------------------------------
+# The logs and the placed database come with the cluster only. A missing
+# setting is left empty, so that its check fails on it.
+if {$level eq "kmte_cluster"} {
+  foreach name {PLACED_DATABASE ROUTE_LOG ROUTE_OVERFLOW ECO_LOG} {
+    if {![info exists ::env($name)]} {
+      set ::env($name) ""
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global routing overflow
+# ----------------------------------------------------------------------------
+# The make target reads the router's log and passes the first and the last
+# overflow of the stage, in tracks.
+if {$level eq "kmte_cluster"} {
+  if {![regexp {^([0-9]+) ([0-9]+)$} $::env(ROUTE_OVERFLOW) -> first last]} {
+    fault "no overflow read from the global routing log '$::env(ROUTE_LOG)'"
+  } else {
+    figure route_overflow_first_tracks $first
+    figure route_overflow_tracks $last
+    if {$last > $overflow_limit} {
+      fault "global routing ends with $last tracks of overflow, over $overflow_limit"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack before the ECO round
+# ----------------------------------------------------------------------------
+if {$level eq "kmte_cluster"} {
+  set before ""
+  if {[catch {open $::env(ECO_LOG)} channel]} {
+    fault "cannot read the ECO log '$::env(ECO_LOG)'"
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {FLW-0931\] ECO before: setup WNS (\S+) ps, hold WNS (\S+) ps} $line -> setup hold]} {
+        set before [list $setup $hold]
+      }
+    }
+    close $channel
+    if {$before eq "" || ![string is double -strict $setup] || ![string is double -strict $hold]} {
+      fault "no slack before the ECO round in $::env(ECO_LOG)"
+    } else {
+      figure eco_before_setup_wns_ps $setup
+      figure eco_before_hold_wns_ps $hold
+      if {$setup < 0} {
+        fault "setup WNS before the ECO round is $setup ps"
+      }
+      if {$hold < 0} {
+        fault "hold WNS before the ECO round is $hold ps"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffers added after placement
+# ----------------------------------------------------------------------------
+# Buffers and hold cells of the final database that the placed database does
+# not hold, without the clock tree. Inverters are listed but not counted. The
+# placed database replaces the final one here, so this section comes last.
+if {$level eq "kmte_cluster"} {
+  set added     [dict create]
+  set inverters [dict create]
+  foreach inst $standard {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* $name] || [string match clkload* $name]} continue
+    if {![string match BUF* $master] && ![string match HB* $master] && ![string match INV* $master]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} continue
+    if {[string match INV* $master]} {
+      dict set inverters $name 1
+    } else {
+      dict set added $name 1
+    }
+  }
+  figure standard_cells $logic_cells
+
+  ord::clear
+  if {[catch {read_db $::env(PLACED_DATABASE)} message]} {
+    fault "reading the placed database '$::env(PLACED_DATABASE)' failed: $message"
+    verdict
+  }
+  set placed_block [ord::get_db_block]
+  if {$placed_block eq "NULL" || [$placed_block getName] ne $level} {
+    fault "$::env(PLACED_DATABASE) does not hold the level $level"
+    verdict
+  }
+  puts "placed database $::env(PLACED_DATABASE)"
+  foreach inst [$placed_block getInsts] {
+    dict unset added [$inst getName]
+    dict unset inverters [$inst getName]
+  }
+
+  set groups [dict create hold 0 load_slew 0 rebuffer 0 other 0]
+  set others [dict create]
+  foreach name [dict keys $added] {
+    set group other
+    foreach prefix {hold load_slew rebuffer} {
+      if {[string match $prefix* $name]} {
+        set group $prefix
+      }
+    }
+    dict incr groups $group
+    if {$group eq "other"} {
+      dict incr others [regsub {_?[0-9]+$} $name {}]
+    }
+  }
+  puts "other added buffers: [join [lmap {stem count} $others {format "%s %d" $stem $count}] {, }]"
+  puts "added inverters, not counted: [dict size $inverters]"
+  set total [dict size $added]
+  figure added_buffers $total
+  dict for {group count} $groups {
+    figure added_buffers_$group $count
+  }
+  if {$total > $added_buffer_limit} {
+    fault "$total buffers added after placement, over $added_buffer_limit"
+  }
 }
 
 verdict

@@ -1,10 +1,18 @@
 # ============================================================================
-# targets.mk : utilization, channel and SLVT targets of both levels
+# targets.mk : layout and flow targets of both levels
 # ============================================================================
 
-TARGETS_DIR              := $(BUILD)/targets
+TARGETS_DIR              ?= $(BUILD)/targets
 TARGETS_TILE_DATABASE    ?= $(call results,kmte_tile)/6_final.odb
 TARGETS_CLUSTER_DATABASE ?= $(call results,kmte_cluster)/6_final.odb
+
+# The cluster's placed database and stage logs are taken from the same build
+# as its final database, unless they are given.
+TARGETS_CLUSTER_RESULTS  = $(patsubst %/,%,$(dir $(TARGETS_CLUSTER_DATABASE)))
+TARGETS_CLUSTER_LOGS     = $(subst /results/,/logs/,$(TARGETS_CLUSTER_RESULTS))
+TARGETS_PLACED_DATABASE ?= $(TARGETS_CLUSTER_RESULTS)/3_place.odb
+TARGETS_ROUTE_LOG       ?= $(TARGETS_CLUSTER_LOGS)/5_1_grt.log
+TARGETS_ECO_LOG         ?= $(TARGETS_CLUSTER_LOGS)/5_4_eco.log
 
 .PHONY: targets
 
@@ -15,14 +23,18 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
 	for level in kmte_tile kmte_cluster; do \
-	  case $$level in \
-	    kmte_tile)    database=$(TARGETS_TILE_DATABASE);; \
-	    kmte_cluster) database=$(TARGETS_CLUSTER_DATABASE);; \
-	  esac; \
 	  log=$(TARGETS_DIR)/$$level.log; \
+	  : > $$log; \
 	  echo "level $$level"; \
-	  $(call PNR_RUN,$(ROOT)/scripts/check_targets.tcl,LEVEL=$$level DATABASE=$$database) > $$log 2>&1 || status=1; \
-	  grep -E '^(database|FIGURE|FAULT|check_targets)' $$log; \
+	  if [ $$level = kmte_tile ]; then \
+	    $(call PNR_RUN,$(ROOT)/scripts/check_targets.tcl,LEVEL=$$level DATABASE=$(TARGETS_TILE_DATABASE)) >> $$log 2>&1 || status=1; \
+	  else \
+	    overflow=$$(awk -f $(TOOLS_DIR)/grt_overflow.awk $(TARGETS_ROUTE_LOG) 2>> $$log); \
+	    $(call PNR_RUN,$(ROOT)/scripts/check_targets.tcl,LEVEL=$$level DATABASE=$(TARGETS_CLUSTER_DATABASE) \
+	      PLACED_DATABASE=$(TARGETS_PLACED_DATABASE) ROUTE_LOG=$(TARGETS_ROUTE_LOG) \
+	      ROUTE_OVERFLOW="$$overflow" ECO_LOG=$(TARGETS_ECO_LOG)) >> $$log 2>&1 || status=1; \
+	  fi; \
+	  grep -E '^(database|placed database|FIGURE|FAULT|check_targets|grt_overflow)' $$log; \
 	  grep -qx 'check_targets: all targets met' $$log || status=1; \
 	done; \
 	exit $$status
