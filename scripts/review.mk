@@ -1,5 +1,5 @@
 # ============================================================================
-# review.mk : worst paths of both routed levels
+# review.mk : worst paths and hold buffers of the routed levels
 # ============================================================================
 
 PATHS_DIR          ?= $(BUILD)/paths
@@ -41,3 +41,40 @@ $(addprefix paths-,$(PATHS_SESSIONS)): paths-%:
 	  OUT_FILE=$(PATHS_DIR)/$*.txt) \
 	  > $(PATHS_DIR)/$*.log 2>&1 || { grep -E 'PATHS-ERROR|^Error' $(PATHS_DIR)/$*.log || tail -3 $(PATHS_DIR)/$*.log; exit 1; }
 	@echo "$*: $(PATHS_DIR)/$*.txt"
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the cluster
+# ----------------------------------------------------------------------------
+# HOLD_RESULTS may point at another build's results folder, and HOLD_EXPECTED
+# at the count of hold buffers that the database must hold.
+HOLD_DIR        ?= $(BUILD)/hold
+HOLD_RESULTS    ?= $(call results,kmte_cluster)
+HOLD_DB         ?= $(HOLD_RESULTS)/6_final.odb
+HOLD_SPEF       ?= $(HOLD_RESULTS)/6_final.spef
+HOLD_TILE_VIEWS ?= $(PATHS_TILE_VIEWS)
+HOLD_EXPECTED   ?=
+HOLD_STAGES     := 4_1_cts 5_1_grt 5_3_fillcell 5_4_eco 6_final
+HOLD_CORNERS    := fast slow
+
+hold_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(HOLD_TILE_VIEWS)/kmte_tile_$(1).lib
+
+.PHONY: hold-classes $(addprefix hold-names-,$(HOLD_STAGES)) $(addprefix hold-classes-,$(HOLD_CORNERS))
+
+hold-classes: $(addprefix hold-classes-,$(HOLD_CORNERS))
+
+$(addprefix hold-names-,$(HOLD_STAGES)): hold-names-%:
+	@mkdir -p $(HOLD_DIR) && rm -f $(HOLD_DIR)/$*.names
+	@$(call PNR_RUN,$(ROOT)/scripts/hold_classes.tcl, \
+	  DATABASE=$(HOLD_RESULTS)/$*.odb NAMES_FILE=$(HOLD_DIR)/$*.names) \
+	  > $(HOLD_DIR)/$*.names.log 2>&1 || { grep -E 'HOLD-ERROR|^Error' $(HOLD_DIR)/$*.names.log || tail -3 $(HOLD_DIR)/$*.names.log; exit 1; }
+
+$(addprefix hold-classes-,$(HOLD_CORNERS)): hold-classes-%: $(addprefix hold-names-,$(HOLD_STAGES))
+	@rm -f $(HOLD_DIR)/$*.txt $(HOLD_DIR)/$*.tsv
+	@$(call PNR_RUN,$(ROOT)/scripts/hold_classes.tcl, \
+	  CORNER=$* LIB_FILES="$(strip $(call hold_libs,$*))" DATABASE=$(HOLD_DB) SPEF_FILE=$(HOLD_SPEF) \
+	  SDC_FILE=$(ROOT)/constraints/kmte_cluster.flow.sdc HOLD_EXPECTED=$(HOLD_EXPECTED) \
+	  STAGE_NAMES="$(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_DIR)/$(stage).names)" \
+	  OUT_FILE=$(HOLD_DIR)/$*.txt) \
+	  > $(HOLD_DIR)/$*.log 2>&1 || { grep -E 'HOLD-ERROR|^Error' $(HOLD_DIR)/$*.log || tail -3 $(HOLD_DIR)/$*.log; exit 1; }
+	@sed -n '/^Classes by/,/^$$/p' $(HOLD_DIR)/$*.txt
+	@echo "hold-classes-$*: $(HOLD_DIR)/$*.txt"
