@@ -224,8 +224,9 @@ The delays count from the clock at one tile register that the procedure
 ``at_mean_arrival`` picks nearest the mean clock arrival, not from the ``clk``
 pin, because the top's tree reaches that register and the station registers
 at about the same time. The procedure comes from the sign-off command's SDC
-library, which the constraint sets source, so any timing session that reads
-them needs that library.
+library, which the constraint sets source, so a timing session that reads
+them needs that library. The hand-off constraints name the register instead,
+one file for each corner (section 11.2).
 
 The budgets were set once from flat timing of the cluster through its routed
 tiles on the 54% outline (flat 4). Each ``-max`` budget is the group's worst
@@ -545,11 +546,15 @@ below 10 ps, or a slew or capacitance violation, it repairs them, places the
 changed cells and routes their nets again, and the final views are written
 after it.
 
+11.1 Views
+----------
+
 ``make handoff`` builds the views below from the routed databases into
 build/handoff (``HANDOFF_DIR``), after ``tile-final``, ``tile-abstract`` and
 ``cluster-final``. MANIFEST.txt beside them gives the size and SHA-256 of each
 file and the commit (``git describe --always --dirty``). The target fails when
-any view is missing or empty. The inputs can be pointed at another build with
+any view is missing or empty, or when a constraint file fails its check
+(section 11.2). The inputs can be pointed at another build with
 ``HANDOFF_TILE_DIR``, ``HANDOFF_CLUSTER_DIR`` and ``HANDOFF_TILE_VIEWS``.
 
 =============================================  ===============================================================
@@ -562,11 +567,51 @@ kmte_tile_slow.lib, kmte_tile_fast.lib         Tile timing views at SS and FF
 kmte_tile_typical.lib                          Tile timing view at TT
 kmte_cluster.v, kmte_tile.v                    Routed netlists with the scan ports, without taps, fill and decaps
 kmte_cluster.spef, kmte_tile.spef              Extracted parasitics
-kmte_cluster.sdc, kmte_cluster.shift.sdc       Cluster constraints, func and shift modes
-kmte_tile.sdc, kmte_tile.shift.sdc             Tile constraints, func and shift modes
+kmte_cluster.CORNER.sdc                        Cluster constraints, func mode, one file for each corner
+kmte_cluster.shift.CORNER.sdc                  Cluster constraints, shift mode, one file for each corner
+kmte_tile.CORNER.sdc                           Tile constraints, func mode, one file for each corner
+kmte_tile.shift.CORNER.sdc                     Tile constraints, shift mode, one file for each corner
 =============================================  ===============================================================
+
+CORNER is ``slow``, ``fast`` or ``typical``, the corners of the tile's
+Liberty views.
 
 The kit's extraction rules have one corner, so each level has one SPEF, which
 serves the slow, fast and typical timing alike. The cluster netlist
 instantiates ``kmte_tile``, which the tile netlist defines. The layout
 constraints of section 5.3 are not handed off.
+
+11.2 Constraints
+----------------
+
+The port budgets of both levels count from the clock at the register that
+``at_mean_arrival`` picks, the one nearest the mean clock arrival of the
+routed tree (section 5.1). That register is not the same at every corner, so
+the hand-off constraints are written for each level, mode and corner
+(``make handoff-sdc``). A timing session of the project's constraint file
+reads the routed netlist of the level, its SPEF and the corner's Liberty
+files, with the tile as its Liberty view in the cluster, and takes the
+register that the procedure returns. scripts/handoff_sdc.tcl then writes the
+constraint file again with that register named in each port delay
+(``-reference_pin``), with ``set_propagated_clock`` where the library was
+sourced, and with a header that gives the constraint file, the database and
+the corner. Nothing else in the file changes. A plain timing session with the
+netlist, the SPEF and the corner's Liberty files reads it alone.
+
+``make handoff-sdc-check`` reads each hand-off file in such a session, one
+corner a session (scripts/handoff_timing.tcl), and fails unless it gives the
+figures below exactly as the project's constraint file gives them in the
+session above.
+
+* the reference register of every port delay
+* the worst setup and hold slack, to 0.001 ps
+* the number of unconstrained endpoints
+* the constraints as the session writes them back
+
+A missing file, a line that the session rejects, or a file that still loads
+the sign-off library fails the check as well. The check takes the files as
+they stand, so it is run after ``make handoff-sdc`` and not in the same make
+command. Both targets take one thread a session and are run with
+``make -j 4``. The registers and slack of the
+release build are given in runs/handoff_sdc.rst.
+
