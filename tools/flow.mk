@@ -48,14 +48,15 @@ endef
 # The sources are copied first and synthesis reads the copies, so the netlist
 # and the equivalence reference always come from one set of files, however the
 # sources change meanwhile. Synthesis reruns only when the copies' content does.
-# $(1) level, $(2) sources, $(3) macro Liberty files, $(4) further barred cells
+# $(1) level, $(2) sources, $(3) macro Liberty files, $(4) further barred cells,
+# $(5) modules kept apart
 SYNTH_THREADS ?= 4
 
 define synthesize
 	@rm -rf $(BUILD)/$(1)/synth/next && mkdir -p $(BUILD)/$(1)/synth/next
 	@cp $(2) $(BUILD)/$(1)/synth/next/
 	@cd $(BUILD)/$(1)/synth && \
-	sum=$$(cat $(addprefix next/,$(notdir $(2))) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(3) | sha256sum | cut -d' ' -f1); \
+	sum=$$({ cat $(addprefix next/,$(notdir $(2))) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(3); echo '$(strip $(5))'; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cat inputs.sha 2>/dev/null)" ] && [ -f $(1).v ]; then \
 	  echo "$(1): netlist is up to date"; rm -rf next; \
 	else \
@@ -70,6 +71,7 @@ define synthesize
 	  SYNTH_STAGES=$(BUILD)/$(1)/synth/stages \
 	  SYNTH_REPORTS=$(BUILD)/$(1)/synth \
 	  SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_KEEP_MODULES="$(strip $(5))" \
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }; \
 	  grep -E '^(cells|registers|area)|FLOW-040' synth.log; \
 	  echo "$$sum" > inputs.sha; \
@@ -100,11 +102,19 @@ define orfs
 	  OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(2) \
 	  DONT_USE_CELLS="$(PNR_DONT_USE)" \
+	  $(PNR_SETTINGS_$(1)) \
 	  -o $(call results,$(1))/1_2_yosys.v \
 	  -o $(call results,$(1))/1_2_yosys.sdc \
 	  $(foreach script,pins macros pdn,-o $(ROOT)/flow/$(1)/$(script).tcl) \
 	  $(3)
 endef
+
+# Settings of laypnr's own for the cluster. Its repair also buffers nets into
+# and over hardened blocks against coupling, which no limit of the sign-off
+# asks for (6,203 buffers at global routing in release 1.0), and its tree
+# builder spends skew on timing unless a limit bounds it. The tile is built
+# with neither setting.
+PNR_SETTINGS_kmte_cluster := POST_TAPCELL_TCL=$(TOOLS_DIR)/cluster_router.tcl CTS_TREE_LIMITS="-max_skew 30"
 
 # A layout session of our own: $(1) script, then NAME=VALUE settings
 PNR_RUN = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(2) $(LAYPNR) -exit $(1)
