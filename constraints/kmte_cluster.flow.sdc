@@ -18,8 +18,16 @@ set budget_guard_min 10
 
 # The scan data pass the top's lockup latches, which open half a period
 # after the edge that the budgets count from, and a path from or to a latch
-# counts from its opening edge. Only the paths between the latches and the
-# tile pins take a budget, and the tile's own checks at the scan inputs stay.
+# counts from its opening edge. Only the paths from the tiles' scan outputs
+# into the latches take a budget.
+#
+# A scan input takes no budget. Its path starts at a latch that borrows, and
+# the borrowed time is measured on the latch's own propagated clock, so a
+# limit that ignores clock latency charges the skew between that latch and
+# the reference register to the path (76 ps at tile 7 of release 1.0, whose
+# latch clock came that much ahead of the reference). The tile's own
+# check at the pin, from its routed view, stays and times these paths as
+# sign-off does.
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 
 set channel [open [file join [file dirname [info script]] kmte_tile.sdc]]
@@ -39,8 +47,7 @@ foreach line $budget_lines {
     set pins [get_pins u_tile_*/$port]
     set limit [expr {$max - $budget_guard_max}]
     if {[string match scan_in* $port]} {
-      set_max_delay -ignore_clock_latency [expr {$limit - $half_period}] \
-        -from [get_cells scan_lockup_in_*] -to $pins
+      continue
     } elseif {[string match scan_out* $port]} {
       # A tile output that feeds the same tile's next chain directly keeps
       # its own check, since a budget would cut that path at the pin.

@@ -66,10 +66,19 @@ if {$needed} {
     dict set names_before [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Each repair runs only where its own target is missed. Hold repair also
+  # pads ends that meet its margin narrowly, against coupling that no limit
+  # of the sign-off asks for (1,046 buffers at +12.2 ps in release 1.0).
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -hold -hold_margin $hold_margin
+  if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
+    repair_design
+  }
+  if {[dict get $before setup] < 0} {
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+  }
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
   foreach inst $locked {
     if {[dict exists $names_before [$inst getName]] &&
