@@ -65,6 +65,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.32
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/station_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS            = 8
@@ -79,13 +80,15 @@ export TNS_END_PERCENT        = 100
 # SLVT buffers take about 50 ps off the way to the far tiles.
 CLOCK_BUFFERS := $(foreach size,16f 12f 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
+# CTS_TREE_LIMITS holds the router's own bounds on the tree (tools/flow.mk).
+export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL \
+                     $(CTS_TREE_LIMITS)
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 # The tiles' scan_en gets a net of its own and the tiles' shift budget.
 export SCAN_EN_TCL            = $(FLOW_DIR)/scan_en.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
