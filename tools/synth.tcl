@@ -28,13 +28,6 @@ set_design_rules -same_polarity
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-# Modules kept apart keep their path in every cell name of the flat netlist,
-# so that the floorplan can find a unit's cells.
-set kept_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}]
-if {[llength $kept_modules]} {
-  set_keep_hierarchy {*}$kept_modules
-}
-
 set top $::env(DESIGN_NAME)
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design $top
@@ -52,8 +45,4 @@ set reports $::env(SYNTH_REPORTS)
 report_results
 report_cell_usage > $reports/synth_cells.txt
 report_estimate > $reports/synth_estimate.txt
-if {[llength $kept_modules]} {
-  write_netlist -flat -paths $::env(SYNTH_NETLIST)
-} else {
-  write_netlist $::env(SYNTH_NETLIST)
-}
+write_netlist $::env(SYNTH_NETLIST)
