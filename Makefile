@@ -155,12 +155,8 @@ tile-abstract: tile-$(TILE_VIEW_STAGE)
 CLUSTER_RESULTS := $(call results,kmte_cluster)
 CLUSTER_FLOW    := $(ROOT)/flow/kmte_cluster
 
-# The units of the spine stay apart in synthesis, so that the floorplan can
-# place each one by its cells' names.
-CLUSTER_KEPT := kmte_ingress kmte_issue kmte_load_dist kmte_station kmte_egress
-
 cluster-synth: tile-abstract
-	$(call synthesize,kmte_cluster,$(CLUSTER_RTL),$(TILE_VIEWS)/kmte_tile_slow.lib,,$(CLUSTER_KEPT))
+	$(call synthesize,kmte_cluster,$(CLUSTER_RTL),$(TILE_VIEWS)/kmte_tile_slow.lib,)
 
 cluster-floorplan: cluster-synth
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/floorplan, \
@@ -172,7 +168,7 @@ cluster-floorplan: cluster-synth
 
 cluster-place: cluster-floorplan
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/place, \
-	  $(CLUSTER_FLOW)/station_regions.tcl $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
+	  $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
 	  $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),place)
 

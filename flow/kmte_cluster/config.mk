@@ -65,7 +65,6 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.32
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/station_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS            = 8
