@@ -109,10 +109,9 @@ endef
 
 # Settings of laypnr's own for the cluster. Its repair also buffers nets into
 # and over hardened blocks against coupling, which no limit of the sign-off
-# asks for (6,203 buffers at global routing in release 1.0), and its tree
-# builder spends skew on timing unless a limit bounds it. The tile is built
-# with neither setting.
-PNR_SETTINGS_kmte_cluster := POST_TAPCELL_TCL=$(TOOLS_DIR)/cluster_router.tcl CTS_TREE_LIMITS="-max_skew 30"
+# asks for (6,203 buffers at global routing in release 1.0). The tile is
+# built without the setting.
+PNR_SETTINGS_kmte_cluster := POST_TAPCELL_TCL=$(TOOLS_DIR)/cluster_router.tcl
 
 # A layout session of our own: $(1) script, then NAME=VALUE settings
 PNR_RUN = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(2) $(LAYPNR) -exit $(1)
