@@ -61,8 +61,10 @@ export MAX_ROUTING_LAYER     = M7
 # The top's cells fill about a quarter of the spine and channels. At a target
 # density of 0.55 the placer packed them into the spine between the first
 # three tile columns, where global routing overflowed on every horizontal
-# layer (run M), and left the east spine empty.
-export PLACE_DENSITY          = 0.32
+# layer (run M), and left the east spine empty. At 0.26 they reach further
+# east than at 0.32, and the first global route overflowed by 146 tracks
+# against 214 (cluster runs F4 and F1).
+export PLACE_DENSITY          = 0.26
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
@@ -79,14 +81,15 @@ export TNS_END_PERCENT        = 100
 # SLVT buffers take about 50 ps off the way to the far tiles.
 CLOCK_BUFFERS := $(foreach size,16f 12f 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-# CTS_TREE_LIMITS holds the router's own bounds on the tree (tools/flow.mk).
-export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL \
-                     $(CTS_TREE_LIMITS)
+export CTS_ARGS    = -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
-# The tiles' scan_en gets a net of its own and the tiles' shift budget.
+# The tiles' scan_en gets a net of its own and the tiles' shift budget, and
+# the chains are ordered by clock leaf.
 export SCAN_EN_TCL            = $(FLOW_DIR)/scan_en.tcl
+# Hold is repaired to the ECO round's 10 ps. At 20 ps, 7,036 of release 1.0's
+# hold buffers padded scan links that met hold already (runs/hold_buffers.rst).
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

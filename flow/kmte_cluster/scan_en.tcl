@@ -117,3 +117,10 @@ set_max_delay -ignore_clock_latency [expr {$arrival + $share_max}] -from [get_po
 set_min_delay -ignore_clock_latency [expr {$early + $share_min}] -from [get_ports scan_en] -to $pins
 utl::info FLW 952 [format "scan_en: port arrival %.1f / %.1f ps, limits %.1f ps to the tiles, %.1f ps elsewhere." \
   $early $arrival [expr {$arrival + $share_max}] [expr {$arrival + $rest}]]
+
+# ----------------------------------------------------------------------------
+# Chains by clock leaf
+# ----------------------------------------------------------------------------
+# The tree exists from here on, so the top flops of each chain are ordered by
+# the leaf that clocks them before hold repair runs.
+source [file join $here scan_leaves.tcl]
