@@ -64,13 +64,18 @@ the station's logic.
 The overflow is read from the global routing log by ``tools/grt_overflow.awk``.
 The router prints a table of overflow per layer after its full route, and a
 single summary line after every later route that ends with overflow. The
-first figure is the table's total and the last is the latest of these
-reports. A route that ends without overflow prints no summary line, so an
-incremental route that clears the overflow would leave the earlier figure
-standing and fail the check. That case has not been seen in a run. The slack
-before the ECO round is taken from the last ``FLW-0931 ECO before`` line of the
-ECO log, because ``5_4_eco_before.rpt`` holds the worst paths but not that
-line.
+first figure is the table's total. Each routing command that the flow echoes
+sets the last figure to 0, and a summary line after it sets it to that
+route's overflow, so the last figure is that of the last congestion round. The
+slack before the ECO round is taken from the last ``FLW-0931 ECO before`` line
+of the ECO log, because ``5_4_eco_before.rpt`` holds the worst paths but not
+that line.
+
+A miss of the station or overflow targets whose key (``stations_under_columns``,
+``global_route_overflow``) begins a row of signoff/pending is printed as a
+``PENDING`` line and counted apart, and does not fail the level. A key that
+stands in that file while its target is met is a fault, so a row cannot
+outlive its miss. ``TARGETS_PENDING`` names the file.
 
 An added buffer is an instance of the final database whose name the placed
 database does not hold and whose master is ``BUF*`` or ``HB*``. Cells named
@@ -291,9 +296,8 @@ The fault lines of the run were the following.
    FAULT: 16035 buffers added after placement, over 8000
    check_targets: 15 faults
 
-No fix was tried here. The targets are meant for the next cluster build,
-whose netlist keeps the hierarchy, so that the stations can be placed with
-their columns.
+Release 1.1 worked on these targets (runs/cluster_floorplan.rst,
+runs/cluster_congestion.rst, runs/eco.rst, runs/hold_buffers.rst).
 
 3 Fault runs
 ============
@@ -318,6 +322,9 @@ Both logs given as missing files                    cannot read the ECO log, no 
 Placed database given as a missing file             reading the placed database ... failed                FAULT, exit 1
 Tile's ``3_place.odb`` given as the cluster's       3_place.odb does not hold the level kmte_cluster      FAULT, exit 1
 Run X with station 5's cells renamed                no cell of g_station[5].u_station found               FAULT, exit 1
+Run F11 with only ``stations_under_columns`` listed global routing ends with 134 tracks of overflow ...     FAULT, 12 PENDING, exit 1
+Run F11, a clean route log, overflow still listed   global_route_overflow stands in ... but its target    FAULT, exit 1
+                                                    is met
 Tile 7 descriptor pins behind two registers         started 5 cycles after issue, 2 cycles apart          LATENCY FAIL, both runs
 One register between the sequencer and the banks    received a sum 7 cycles after its row left            LATENCY FAIL, edges run
 =================================================== ===================================================== ===========================

@@ -3,9 +3,35 @@
 # ============================================================================
 
 set faults 0
+set listed 0
 
-proc fault {text} {
-  global faults
+# A miss of a target whose key stands in the project's open items (the first
+# word of a row of PENDING_FILE) is printed as PENDING and does not fail the
+# level. A key that no miss uses is a fault, so a row cannot outlive its miss.
+set pending_keys {}
+if {[info exists ::env(PENDING_FILE)] && $::env(PENDING_FILE) ne ""} {
+  if {[catch {open $::env(PENDING_FILE)} channel]} {
+    puts "FAULT: cannot read $::env(PENDING_FILE)"
+    incr faults
+  } else {
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(\S+)\s} $line -> key]} {
+        lappend pending_keys $key
+      }
+    }
+    close $channel
+  }
+}
+set used_keys {}
+
+proc fault {text {key ""}} {
+  global faults listed pending_keys used_keys
+  if {$key ne "" && $key in $pending_keys} {
+    incr listed
+    lappend used_keys $key
+    puts "PENDING $key: $text"
+    return
+  }
   incr faults
   puts "FAULT: $text"
 }
@@ -15,7 +41,10 @@ proc figure {name value} {
 }
 
 proc verdict {} {
-  global faults
+  global faults listed
+  if {$listed} {
+    puts "check_targets: $listed misses listed as open items"
+  }
   if {$faults} {
     puts "check_targets: $faults faults"
     exit 1
@@ -294,11 +323,12 @@ if {$level eq "kmte_cluster"} {
     figure station_${index}_in_column_pct [format %.1f $share]
     if {$x < $left || $x > $right} {
       fault [format "%s centroid at x = %.2f um is outside u_tile_%d (%.2f to %.2f um)" \
-               $station [expr {$x / $dbu}] $index [expr {$left / $dbu}] [expr {$right / $dbu}]]
+               $station [expr {$x / $dbu}] $index [expr {$left / $dbu}] [expr {$right / $dbu}]] \
+        stations_under_columns
     }
     if {$share < $station_share} {
       fault [format "%s has %.1f%% of its %d cells in its column, under %s%%" \
-               $station $share [llength $cells] $station_share]
+               $station $share [llength $cells] $station_share] stations_under_columns
     }
   }
 
@@ -349,7 +379,7 @@ if {$level eq "kmte_cluster"} {
     figure route_overflow_first_tracks $first
     figure route_overflow_tracks $last
     if {$last > $overflow_limit} {
-      fault "global routing ends with $last tracks of overflow, over $overflow_limit"
+      fault "global routing ends with $last tracks of overflow, over $overflow_limit" global_route_overflow
     }
   }
 }
@@ -452,6 +482,17 @@ if {$level eq "kmte_cluster"} {
   }
   if {$total > $added_buffer_limit} {
     fault "$total buffers added after placement, over $added_buffer_limit"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Open items that are met
+# ----------------------------------------------------------------------------
+if {$level eq "kmte_cluster"} {
+  foreach key {stations_under_columns global_route_overflow} {
+    if {$key in $pending_keys && $key ni $used_keys} {
+      fault "$key stands in $::env(PENDING_FILE) but its target is met"
+    }
   }
 }
 

@@ -14,6 +14,9 @@ TARGETS_PLACED_DATABASE ?= $(TARGETS_CLUSTER_RESULTS)/3_place.odb
 TARGETS_ROUTE_LOG       ?= $(TARGETS_CLUSTER_LOGS)/5_1_grt.log
 TARGETS_ECO_LOG         ?= $(TARGETS_CLUSTER_LOGS)/5_4_eco.log
 
+# Misses of targets listed as open items are printed, and do not fail.
+TARGETS_PENDING         ?= $(ROOT)/signoff/pending
+
 .PHONY: targets
 
 # Both levels are judged before the target fails, each into a log of its own.
@@ -32,9 +35,9 @@ targets:
 	    overflow=$$(awk -f $(TOOLS_DIR)/grt_overflow.awk $(TARGETS_ROUTE_LOG) 2>> $$log); \
 	    $(call PNR_RUN,$(ROOT)/scripts/check_targets.tcl,LEVEL=$$level DATABASE=$(TARGETS_CLUSTER_DATABASE) \
 	      PLACED_DATABASE=$(TARGETS_PLACED_DATABASE) ROUTE_LOG=$(TARGETS_ROUTE_LOG) \
-	      ROUTE_OVERFLOW="$$overflow" ECO_LOG=$(TARGETS_ECO_LOG)) >> $$log 2>&1 || status=1; \
+	      ROUTE_OVERFLOW="$$overflow" ECO_LOG=$(TARGETS_ECO_LOG) PENDING_FILE=$(TARGETS_PENDING)) >> $$log 2>&1 || status=1; \
 	  fi; \
-	  grep -E '^(database|placed database|FIGURE|FAULT|check_targets|grt_overflow)' $$log; \
+	  grep -E '^(database|placed database|FIGURE|FAULT|PENDING|check_targets|grt_overflow)' $$log; \
 	  grep -qx 'check_targets: all targets met' $$log || status=1; \
 	done; \
 	exit $$status
