@@ -172,3 +172,55 @@ The cluster's setup WNS is exactly 0, because the worst end is always a
 lockup latch behind a ``scan_in`` port, which borrows the time it needs. The
 worst path that neither ends at nor passes a lockup latch is given in
 runs/worst_paths.rst for the release build.
+
+6 Release 1.1
+=============
+
+Release 1.1 turned off the router's buffering against coupling at the top
+(tools/cluster_router.tcl), which had added 6,203 buffers at global routing
+in run X, and repairs hold to 10 ps. The layouts of the table below start from
+run X's placement settings. Each was judged at global routing, with the
+overflow of the first route and of the last congestion round
+(``tools/grt_overflow.awk``) and the hold buffers added after the tree and at
+global routing. Runs F1 to F6 bound the tree's skew at 30 ps. The region
+layouts Y1 to Y3 are given in runs/cluster_floorplan.rst.
+
+=====  ===================================================  =====  =====  ===============
+Run    Change                                               First  Last   Hold buffers,
+                                                                          tree + GRT
+=====  ===================================================  =====  =====  ===============
+F1     run X's placement                                    214    249    2,496 + 4,414
+F2     F1, the spine's rail stacks at every third strap     315    263    2,341 + 4,842
+F3     F1, 100 congestion rounds in place of 30             214    249    as F1
+F4     F1, placement density 0.26                           146    156    2,201 + 4,821
+F5     F4, soft blockages in the channels between tiles     158    222    2,067 + 5,316
+F6     F5, placement density 0.22                           94     80     2,282 + 7,348
+F7     F4, skew bound of 0                                  149    164    2,270 + 5,427
+F8     F4, no skew bound                                    87     103    1,947 + 4,325
+F9     F8, soft strips of 1.08 um along the tiles' pin      38     152    2,195 + 5,638
+       edges
+F10    F8, chains by clock leaf, by x within a leaf         282    360    596 + 2,228
+F11    F8, chains by clock leaf, nearest first in a leaf    97     134    672 + 2,457
+=====  ===================================================  =====  =====  ===============
+
+The overflow of runs F1 to F5 lay at the M7 strap columns of the spine
+(x = 165, 176, 197, 208, 218 and 229 um), on horizontal edges whose
+adjusted capacity was 16 to 21 tracks, against 20 to 27 elsewhere. Fewer rail
+stacks (F2) did not move it, nor did more congestion rounds (F3 gave the same
+database as F1). A lower density spread the logic east (F4, F6) and took the
+first route down, and at 0.26 it moved the overflow to the mouth of the channel
+between the second and third columns, where the placer had put cells in the
+channel. Blocking the channels (F5) moved them back into the spine at the pin
+edges. F9 shows the largest single cause that is left: its first route
+overflowed by 38 tracks, and the 5,638 hold buffers that the repair then
+placed took it to 152. Ordering the chains by clock leaf (F11) cut those hold
+buffers by half and the scan links' length from 76,773 um to 33,218 um, but the
+first route of that placement overflowed by 97 tracks.
+
+Hold repair at global routing found 296 endpoints under 10 ps in run F11 and
+inserted 2,457 buffers. Most of them pad endpoints that meet the margin, which
+the router does for coupling and variation whenever the margin is not below
+0. That padding and the first route's overflow keep global routing from
+ending without overflow. Release 1.1 is built as run F11, with 134 tracks
+left after the last round, all within the reserve, and the target stays open in
+signoff/pending.
