@@ -93,7 +93,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
       if {[$pin getName] ne "scan_out\[$chain\]"} {
         error "scan_leaves.tcl: chain $chain ends at [$pin getName]"
       }
-      set port_hop $hop
       break
     }
     set flop [$pin getInst]
@@ -110,9 +109,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # Leaves from east to west by their flops' mean x. Within a leaf each next
-  # flop is the nearest to the last one, from the end of the leaf before.
+  # flop is the nearest to the last one, from the end of the leaf before. The
+  # last flop stays last, because the way from it to the port can share
+  # buffers with functional loads.
+  set last_flop [lindex $flops end]
   set by_leaf [dict create]
-  foreach flop $flops {
+  foreach flop [lrange $flops 0 end-1] {
     dict lappend by_leaf [[clock_net $flop] getName] $flop
   }
   set groups {}
@@ -147,6 +149,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
+  lappend order $last_flop
   set length_before [expr {$length_before + [chain_length $latch $flops]}]
   set length_after  [expr {$length_after + [chain_length $latch $order]}]
 
@@ -158,18 +161,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $input connect $previous
     set previous [output_net $flop]
     incr relinked
-  }
-  # The way to the port may start at a buffer that placement repair marked
-  # dont_touch, which must let go of its input for the new link.
-  set held 0
-  if {[string match *dbITerm* $port_hop]} {
-    set held [[$port_hop getInst] isDoNotTouch]
-    [$port_hop getInst] setDoNotTouch 0
-  }
-  $port_hop disconnect
-  $port_hop connect $previous
-  if {$held} {
-    [$port_hop getInst] setDoNotTouch 1
   }
   for {set index 1} {$index < [llength $order]} {incr index} {
     if {[clock_net [lindex $order $index]] eq [clock_net [lindex $order $index-1]]} {
