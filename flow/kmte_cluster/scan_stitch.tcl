@@ -104,9 +104,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [net_of [$inst findITerm QN] "scan_[$inst getId]_QN"]
   }
 
+  # The last flop also drives logic, so the port gets a buffer of its own,
+  # beside the port. Repair may buffer the way from the flop, not this cell.
   set port [$block findBTerm "scan_out\[$chain\]"]
   untie $port
-  $port connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  set output [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  set pin_box [$port getBBox]
+  $buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   utl::info FLW 903 "Scan chain $chain: both chains of [$tile getName], then [llength $share($chain)] top flops."
 }
