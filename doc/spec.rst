@@ -329,7 +329,37 @@ column the straps stand 3 nm from the tile's shapes. The M7 offset of the top
 grid follows from the same figures (flow/common/geometry.mk).
 
 The network port, ``rst_n``, the status and the scan pins are on the west edge
-within the spine's height, and ``clk`` is at the southwest corner. Top signals
+within the spine's height, and ``clk`` is at the southwest corner.
+
+The spine's units stand where the placer puts them along the data flow. The
+ingress unit sits at the west end beside the 256 ``in_data`` pins, the egress
+unit beside it toward the ``out_data`` pins, and the issue and load units just
+east of them, from where their buses run east to every station. The stations
+gather in the middle of the spine, between their tiles and the west units.
+The table below gives the placed centroid of each unit's registers in cluster
+run F14 (``make targets``). The stations are not under their tile columns, as
+the specification asks: three floorplans that held them there overflowed
+global routing by 10,101 tracks and more, because the load, descriptor and
+gather buses then run the length of the spine (runs/cluster_floorplan.rst).
+The item stays open in signoff/pending.
+
+================== ========= ================== ===========================
+Unit               Registers Centroid (x, y) um Share in its tile's column
+================== ========= ================== ===========================
+``u_ingress``      2,377     69.0, 153.9        -
+``u_egress``       689       143.5, 152.5       -
+``u_load_dist``    295       161.0, 146.8       -
+``u_issue``        214       193.8, 150.3       -
+Stations 0 and 4   658 each  229.2, 132.9 and   24.8% and 24.2% (column 0)
+                             225.3, 154.0
+Stations 1 and 5   658 each  261.4, 131.8 and   62.5% and 52.1% (column 1)
+                             266.2, 157.0
+Stations 2 and 6   658 each  314.4, 140.7 and   69.1% and 67.5% (column 2)
+                             319.0, 157.3
+Stations 3 and 7   658 each  339.0, 144.0 and   9.9% each (column 3)
+                             339.1, 152.7
+================== ========= ================== ===========================
+ Top signals
 cannot cross the tiles, because the tiles use M1 to M6 and M8 carries power,
 so every east-west bus runs in the spine on M2, M4 and M6. The spine carries
 about 700 such wires at its west end. The top routes on M1 to M7.

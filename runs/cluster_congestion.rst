@@ -201,6 +201,9 @@ F9     F8, soft strips of 1.08 um along the tiles' pin      38     152    2,195 
        edges
 F10    F8, chains by clock leaf, by x within a leaf         282    360    596 + 2,228
 F11    F8, chains by clock leaf, nearest first in a leaf    97     134    672 + 2,457
+F12    F11, each chain's last flop left last                106    209    668 + 2,168
+F13    F12, a buffer of its own on each scan_out port       111    110    629 + 1,733
+F14    F13 with those buffers beside the ports              167    193    661 + 1,715
 =====  ===================================================  =====  =====  ===============
 
 The overflow of runs F1 to F5 lay at the M7 strap columns of the spine
@@ -221,6 +224,14 @@ Hold repair at global routing found 296 endpoints under 10 ps in run F11 and
 inserted 2,457 buffers. Most of them pad endpoints that meet the margin, which
 the router does for coupling and variation whenever the margin is not below
 0. That padding and the first route's overflow keep global routing from
-ending without overflow. Release 1.1 is built as run F11, with 134 tracks
-left after the last round, all within the reserve, and the target stays open in
+ending without overflow. Run F11's scan order moved the way to a chain's
+``scan_out`` port onto the new last flop, through a buffer that also fed
+functional loads, and its final netlist failed the workload in the sign-off
+command's power run. Run F12 leaves each chain's last flop last, and its
+final netlist is equal to the synthesized one, but two ``scan_out`` ports met
+logic with no buffer between, since without the coupling buffers no repair
+gave them one. Run F13 gives each port a buffer of its own, which run F14
+places beside the port, where F13's buffers at the last flops broke the slew
+limit on the way west. Release 1.1 is built as run F14, with 193 tracks left
+after the last round, all within the reserve, and the target stays open in
 signoff/pending.

@@ -194,3 +194,51 @@ its first stage, but no buffer is missing from a stage after its first.
 The databases of the tree and global routing stages were not timed with
 their own parasitics, so the slack that each repair saw is not reproduced
 here, and the cause of the tile-pin buffers stays open.
+
+6 Release 1.1
+=============
+
+Three changes act on the classes above. Hold is repaired to 10 ps after the
+tree and at global routing, in place of 20 ps. The ECO round repairs hold
+only when it is under its 10 ps target (runs/eco.rst). Once the tree exists,
+``flow/kmte_cluster/scan_leaves.tcl`` links the top flops of each chain
+again, leaf by leaf from east to west and nearest first within a leaf, with
+the last flop of each chain left last, so that the links join flops of one
+leaf: 8,203 of the 8,868 links in cluster run F14, against 1,558 before, and
+33,275 um of links against 76,657 um. The classes of run F14 (``make
+hold-classes`` on its final database, FF) are given in the table below,
+beside run X.
+
+======================  =============  ===================  ===============
+Class                   Run X          Run F14, tree + GRT  Run F14 total
+                                       + ECO
+======================  =============  ===================  ===============
+Scan link               8,173          135 + 288 + 214      637
+in_data into ingress    740            468 + 0 + 204        672
+Other input port        7              3 + 1 + 2            6
+Tile pin to station     618            33 + 1,279 + 9       1,321
+Register to register    161            22 + 143 + 3         168
+Other                   4              0 + 4 + 0            4
+Total                   9,703          661 + 1,715 + 432    2,808
+======================  =============  ===================  ===============
+
+- **Scan links** fell from 8,173 to 637 buffers. Of run F14's 450 links that
+  still carry hold cells, 442 join flops on two leaves where one leaf's run
+  ends and the next begins (check skew 14.0 ps median at FF), and 8 join a
+  tile's ``scan_out`` to a lockup latch.
+- **in_data into the ingress unit** stays a real miss: without the hold cells
+  668 of these paths would fail hold. The port's minimum input delay of 0
+  counts from the mean clock arrival, and the ingress registers behind
+  ``in_data`` are clocked later than the mean. A tree that clocks them
+  earlier would remove the class, which was not tried.
+- **Tile pin to station** holds 1,321, almost all added at global routing.
+  In the final database 428 of these paths keep more than 20 ps of hold
+  without their hold cells and 35 would fail. Most are padding of endpoints
+  that met the margin at global routing, which the router adds whenever the
+  margin is not below 0, and which the flow keeps, since only a margin below
+  0 turns it off.
+- **Register to register** holds 168, and none of these paths would fail
+  without its hold cells.
+
+The ECO round of run F14 found hold at +9.8 ps, under its 10 ps target, and
+added 432 hold buffers, 214 of them on scan links and 204 on ``in_data``.

@@ -856,6 +856,66 @@ were made on the committed RTL.
      - not run
      - not taken
      - flat
+   * - Y1
+     - cluster
+     - views of run 33; stations held to the outer thirds of the spine along their tiles (runs/cluster_floorplan.rst), routed
+     - -132.2 flow
+     - 
+     - +10.7 before the ECO round
+     - 10,101
+     - not taken
+     - not taken
+     - 51,843 at global routing
+   * - Y2
+     - cluster
+     - Y1 with the stations in the outer quarters and the egress unit at the west, global routing
+     - -237.6 flow
+     - 
+     - +8.2 / +4.6
+     - 46,728
+     - not run
+     - not taken
+     - 44,738
+   * - Y3
+     - cluster
+     - Y1 with the egress unit under the second column; stopped in global routing
+     - not taken
+     - 
+     - not taken
+     - about 47,500
+     - not run
+     - not taken
+     - not taken
+   * - F1 to F11
+     - cluster
+     - run X's placement without coupling buffers, hold to 10 ps; global routing trials (runs/cluster_congestion.rst)
+     - -17.1 to -67.4 at global routing
+     - 
+     - 
+     - 38 to 315 first, 80 to 360 last
+     - not run
+     - not taken
+     - not taken
+   * - F11
+     - cluster
+     - F8 with the chains ordered by clock leaf, routed; failed the workload on its final netlist
+     - -0.0 (latch)
+     - 
+     - +10.6 before the ECO round
+     - 134
+     - 0
+     - not taken
+     - 26,984
+   * - F12
+     - cluster
+     - F11 with each chain's last flop left last; two scan_out ports without a buffer of their own
+     - -0.0 (latch)
+     - 
+     - +10.8 before the ECO round
+     - 209
+     - 0
+     - not taken
+     - 26,855
 
 3 Records
 =========
@@ -874,8 +934,11 @@ Record                         Runs
 ``cluster_route.rst``          I and J, cluster tree and routing
 ``cluster_signoff.rst``        sign-off 6, 8 and 9, full runs of the cluster, K and L
 ``flat_timing.rst``            flat 1 to 13, flat timing, the tile port table and the rebudget
-``cluster_congestion.rst``     L to X, the spine's global-route overflow
-``eco.rst``                    the ECO rounds of runs 28 to 33 and M to X
+``cluster_congestion.rst``     L to X and F1 to F12, the spine's global-route overflow
+``cluster_floorplan.rst``      Y1 to Y3, the stations held under their tiles
+``hold_buffers.rst``           the hold buffers of runs X and F12 by path
+``eco.rst``                    the ECO rounds of runs 28 to 33, M to X and F11
+``handoff_sdc.rst``            the hand-off SDC resolved and read back on the release 1.0 build
 ``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
 ``release.rst``                release 1.0, make signoff --release from a clean checkout of 0b7d49c (runs 33, X, flat 13)
 ``worst_paths.rst``            the worst paths of runs 33 and X
