@@ -74,11 +74,12 @@ simulation and equivalence, with their versions, are listed in
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level (tile first) and the own checks; `SIGNOFF_FLAGS="--record"` or `"--release"` are passed on |
 | `make own-checks` | The own checks alone: `scan-shift`, `reset-four-state`, `flat-timing`, `targets`, `latency` |
 | `make tile-final`, `make cluster-final` | One level through clock tree, routing, the ECO round and GDS (`-cts`, `-grt`, `-route`, `-eco` on the way) |
-| `make handoff` | The hand-off views of both routed levels in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC, manifest) |
+| `make handoff` | The hand-off views of both routed levels in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC resolved for each corner, manifest), each SDC read back in a plain timing session |
 | `make paths` | The worst setup and hold paths of both routed levels in build/paths |
 | `make tile-abstract` | The tile's LEF and timing views for the slow, fast and typical corners |
 | `make flat-timing` | Flat timing of both routed levels and the tile port table |
-| `make targets` | Utilization, channel width and SLVT share of both routed levels |
+| `make targets` | Utilization, channel width and SLVT share of both routed levels; the cluster's stations, route overflow, slack before the ECO round and added buffers |
+| `make hold-classes` | Every hold buffer of the routed cluster classed by the path it serves, in build/hold |
 | `make latency` | Descriptor start and row-to-bank latency, measured in simulation |
 | `make scan-shift` | A flush of every scan chain of both routed levels |
 | `make reset-four-state` | The testbench's reset run in four-state simulation |
@@ -162,6 +163,8 @@ signoff/pending is empty. The items below stay open beside it.
   memories are empty cells in the GDS, so the deck does not see inside them.
 - **Memory estimates.** The memories have abstract, typical-only views, so
   their timing, power and drop figures are estimates.
-- **Hand-off SDC.** The tile and cluster constraints load `at_mean_arrival`
-  from the sign-off command's SDC library, which an integrator without that
-  installation must replace by the resolved delays (doc/integration.rst).
+- **Hand-off SDC.** The project's constraints load `at_mean_arrival` from
+  the sign-off command's SDC library. `make handoff` writes them for each
+  level, mode and corner with the reference register resolved, and reads each
+  in a plain timing session against the project's constraints on the same
+  database (runs/handoff_sdc.rst).
