@@ -18,9 +18,9 @@ M9 supply mesh.
 
 The geometry in these notes is that of flow/common/geometry.mk and the two
 level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk).
-The measured figures come from the routed runs of the release build, tile
-run 33 and cluster run X, timed flat as flat 13 (runs/runs.rst,
-runs/flat_timing.rst, runs/release.rst).
+The measured figures come from the routed runs of the release 1.1 build,
+tile run 33 and cluster run F14, timed flat by the release run's own check
+(runs/runs.rst, runs/flat_timing.rst, runs/release.rst).
 Figures that rest on the memories' abstract, typical-only views are
 estimates (section 10).
 
@@ -168,21 +168,22 @@ view carries the insertion delay of the tile (section 4.2), so the tree
 reaches each tile pin that much earlier than the spine's registers.
 
 The latest clock arrival at the flop and memory clock pins, counted from the
-cluster ``clk`` pin, is given in the table below for the slow corner (flat 13,
-cluster run X with tile run 33 in all eight instances, runs/flat_timing.rst).
+cluster ``clk`` pin, is given in the table below for the slow corner (flat
+timing of the release 1.1 run, cluster run F14 with tile run 33 in all eight
+instances, runs/release.rst).
 
 ==========  ======  ==============  ============
 Sinks       Count   Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ============
-Top flops    8,878  403.4           439.8
-Tile flops  67,720  402.7           453.6
-Memories        96  401.6           460.2
+Top flops    8,878  433.2           483.1
+Tile flops  67,720  438.5           466.4
+Memories        96  437.4           472.9
 ==========  ======  ==============  ============
 
-The latest arrival is 460.2 ps at SS and 316.1 ps at FF, against the limit of
-595 ps. The spread of the latest arrivals is 58.5 ps at SS and 56.6 ps at FF,
-against 100 ps (flat 13). For the chip's clock tree the cluster ``clk`` pin is
-one sink, with 401.6 ps to 460.2 ps of latency behind it at SS.
+The latest arrival is 483.1 ps at SS and 321.4 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 49.9 ps at SS and 38.6 ps at FF,
+against 100 ps. For the chip's clock tree the cluster ``clk`` pin is one sink,
+with 433.2 ps to 483.1 ps of latency behind it at SS.
 
 4.2 Tile insertion delay
 ------------------------

@@ -131,11 +131,35 @@ scripts/handoff_sdc.tcl also stops on a constraint file that does not source
 the library and ask for the register, as it did on a hand-off file and on
 constraints/kmte_cluster.flow.sdc.
 
-5 Not checked
+5 Release 1.1
 =============
 
-Full ``make handoff`` was not run, because it rebuilds the flow targets. Its
-recipe was read with ``make -n`` and the flow targets left out (``-o``).
+``make handoff`` ran in full on the build of the release 1.1 run (commit
+7809a26, tile run 33 and cluster run F14), with the flow targets taken as
+built (``-o``). It wrote the 22 views and a manifest naming 7809a26, and the
+check found every resolved file equal to the project's constraints, as the
+lines below show (slack in ps).
+
+.. code-block:: text
+
+   session                    verdict      setup  resolved      hold  resolved   unc resolved
+   kmte_tile.func.slow        same        19.168    19.168    31.614    31.614     0     0
+   kmte_tile.func.fast        same       120.883   120.883    16.455    16.455     0     0
+   kmte_cluster.func.slow     same         0.000     0.000    30.397    30.397     0     0
+   kmte_cluster.func.fast     same         0.000     0.000     8.205     8.205     0     0
+   kmte_cluster.shift.slow    same       648.160   648.160    30.397    30.397     0     0
+   kmte_cluster.shift.fast    same       758.401   758.401     8.205     8.205     0     0
+
+The other six sessions (typical corners and the tile's shift mode) were equal
+too. The tile's figures are those of the release 1.0 build, since the tile is
+the same routed database.
+
+6 Not checked
+=============
+
+On the release 1.0 build, full ``make handoff`` was not run, because it
+rebuilds the flow targets. Its recipe was read with ``make -n`` and the flow
+targets left out (``-o``).
 
 The sign-off command extracts the parasitics afresh and reads the layout
 database, and in the release run it took other registers (tile SS
