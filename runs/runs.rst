@@ -916,6 +916,26 @@ were made on the committed RTL.
      - 0
      - not taken
      - 26,855
+   * - F13
+     - cluster
+     - F12 with a buffer of its own on each scan_out port, at the last flop; three of them broke the slew limit
+     - -0.0 (latch)
+     - 
+     - +10.2 before the ECO round
+     - 110
+     - not taken
+     - not taken
+     - not taken
+   * - F14
+     - cluster
+     - F13 with the port buffers beside the ports; the state of the release 1.1 build
+     - -0.0 (latch), 0 at sign-off
+     - 
+     - +9.8 before the ECO round, +7.7 at sign-off (FF)
+     - 193
+     - 0
+     - 4,934
+     - 26,909
 
 3 Records
 =========
@@ -941,6 +961,7 @@ Record                         Runs
 ``handoff_sdc.rst``            the hand-off SDC resolved and read back on the release 1.0 build
 ``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
 ``release.rst``                release 1.0, make signoff --release from a clean checkout of 0b7d49c (runs 33, X, flat 13)
+``release_1_1.rst``            release 1.1, make signoff --release from a clean checkout of 7809a26 (runs 33, F14)
 ``worst_paths.rst``            the worst paths of runs 33 and X
 ``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench
