@@ -75,7 +75,7 @@ The findings of the first review are listed in the table below.
      - serious
      - The macros alone draw 2.7 W/mm2 over the tile of the plan (0.0102 mm2). At 3.5 to 4 W/mm2 with the stock grid, the top's share of the 3% drop limit is used up.
      - The split is 0.5% for the tile and 2.5% for the top, and the top mesh is sized for 4 W/mm2 over the tiles.
-     - Sign-off ir at each level, estimates: 0.39% in the tile (tile run 33) and 1.10% at the top (cluster run X), release run, runs/release.rst
+     - Sign-off ir at each level, estimates: 0.39% in the tile (tile run 33) and 1.18% at the top (cluster run F14), release 1.1 run, runs/release_1_1.rst
    * - m1
      - minor
      - A scan enable registered at the tile pin captures on the first shift edge.

@@ -384,8 +384,11 @@ granted after it.
 Each tile has two scan chains and the cluster has eight. Cluster chain n
 enters at ``scan_in[n]``, passes a lockup latch into ``u_tile_n``, runs
 through tile chain 0 and tile chain 1, leaves through a second lockup latch
-and then runs west through its share of the spine's scan flops to
-``scan_out[n]`` (flow/kmte_cluster/scan_stitch.tcl). The latches
+and then runs through its share of the spine's scan flops to a buffer beside
+``scan_out[n]`` (flow/kmte_cluster/scan_stitch.tcl). Once the clock tree is
+built, the spine flops of each chain are ordered leaf by leaf from east to
+west, so that most links join flops of one clock leaf
+(flow/kmte_cluster/scan_leaves.tcl). The latches
 (DLLx1_ASAP7_75t_L, named ``scan_lockup_in_n`` and ``scan_lockup_out_n``) sit
 beside the tile pins and are open while the clock is low, so the tile's later
 clock cannot take a bit that the top is still holding. Shift runs at 100 MHz
@@ -400,8 +403,8 @@ placement and changes from run to run, so it is read from the hand-off
 netlists. No scan DEF is written.
 
 The chains are given in the table below (``make scan-shift`` on tile run 33
-and cluster run X in the release build, runs/scan_shift.rst and
-runs/release.rst). All ten chains flushed with their traced length and
+and cluster run F14 in the release 1.1 build, runs/scan_shift.rst and
+runs/release_1_1.rst). All ten chains flushed with their traced length and
 polarity.
 
 =========  ==========  ===========  ==========  =========
@@ -494,13 +497,13 @@ sign-off run, fed at its pin shapes.
 =========  ======  =========  =========  =========================================
 Level      Share   VDD        VSS        Run
 =========  ======  =========  =========  =========================================
-Tile       0.5%    0.39%      0.39%      tile run 33, runs/release.rst
-Top        2.5%    1.01%      1.10%      cluster run X, runs/release.rst
-Sum        3%      1.40%      1.50%
+Tile       0.5%    0.39%      0.39%      tile run 33, runs/release_1_1.rst
+Top        2.5%    1.01%      1.18%      cluster run F14, runs/release_1_1.rst
+Sum        3%      1.40%      1.57%
 =========  ======  =========  =========  =========================================
 
 The power behind them is 79.0 mW a tile, of which 63.4 mW are memories, and
-638.9 mW for the cluster (same runs).
+638.5 mW for the cluster, 6.4 mW of it in the top (same runs).
 
 9 Routing layers
 ================
@@ -533,7 +536,7 @@ Figure                               Reason
 ===================================  ==============================================================
 Memory paths at SS and FF            The typical view, derated by 10% each way in the tile constraints
 Tile insertion delay (section 4.2)   Memory clock pin loads from the typical view
-Power, 79.0 mW a tile, 638.9 mW      The specification's 3 and 4 mW a memory on top of the view's power
+Power, 79.0 mW a tile, 638.5 mW      The specification's 3 and 4 mW a memory on top of the view's power
 Static drop (section 8.2)            That power, and the memories' abstract supply pins
 DRC and LVS inside the memories      The GDS holds the memories as empty cells
 ===================================  ==============================================================

@@ -402,9 +402,9 @@ each memory to the access power of its Liberty view, so the power and drop
 figures err on the high side. Over the 128.52 um outline that is 4.8 W/mm2.
 The M8 and M9 pitch of 12.5 um was chosen for this power, where a resistance
 model of one bump's cell gave 1.5% of drop in the mesh against 3.6% at 25 um
-(runs/cluster_signoff.rst). In the release run the sign-off drop is 0.39% in
-the tile on both rails (tile run 33) and 1.10% at the top on VSS, against
-1.01% on VDD (cluster run X), so the two levels together drop 1.50% at most.
+(runs/cluster_signoff.rst). In the release 1.1 run the sign-off drop is 0.39%
+in the tile on both rails (tile run 33) and 1.18% at the top on VSS, against
+1.01% on VDD (cluster run F14), so the two levels together drop 1.57% at most.
 Figures that rest on the abstract SRAM views are estimates.
 
 8 Sustained throughput
@@ -450,5 +450,5 @@ margin, so it is the size chosen, although ``ROWS`` = 3 lies nearer the
 25,000-cell estimate. The testbench prints the measured rate as
 ``FIGURE macs_per_cycle``. In the release run the workload took 17,869 cycles
 at 97.48 MACs per cycle in the sign-off runs of both levels, and the tile
-synthesized to 31,374 cells (tile run 33 and cluster run X,
-runs/release.rst, runs/signoff.csv).
+synthesized to 31,374 cells (tile run 33 and cluster run F14,
+runs/release_1_1.rst, runs/signoff.csv).

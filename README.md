@@ -12,16 +12,24 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 
 ![Routed cluster](doc/pictures/kmte_cluster.png)
 
-**Status: released as 1.0.** One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 0b7d49c, with an empty build folder, built both
-levels to GDS (tile run 33, cluster run X) and gave **SIGNOFF PASS** at both
-with the release bars: kmte_tile with 29 checks and kmte_cluster with 31
-checks, drc included. The own checks passed in the same run: flat timing of
-both levels with extracted parasitics meets in all eight tile contexts, at
-both corners and in both modes, with every tile port group within its budget
-(runs/release.rst, runs/flat_timing.rst). Release 1.0 is that commit, tagged
-`v1.0`, and later commits change only records and documents. signoff/pending
-is empty. What stays open is listed at the end.
+**Status: released as 1.1.** One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit 7809a26, with an empty build folder, built both
+levels to GDS (tile run 33 again, byte for byte in its routed database, and
+cluster run F14) and gave **SIGNOFF PASS** at both with the release bars:
+kmte_tile with 29 checks and kmte_cluster with 31 checks, drc
+included. The own checks passed in the same run: flat timing of both levels
+with extracted parasitics meets in all eight tile contexts, at both corners
+and in both modes, with every tile port group within its budget
+(runs/release_1_1.rst). Release 1.1 re-implements the top on the released tile:
+the flow adds 3,058 buffers after placement where release 1.0 added 16,035,
+and the top holds 26,909 placed cells against 38,956. Two targets of the
+release stay open in signoff/pending and are listed at the end: the stations
+are not under their tile columns, and global routing ends with overflow.
+
+Each release is named by its commit: release 1.0 is commit 0b7d49c and
+release 1.1 commit 7809a26, and later commits change only records and
+documents. A tag exists only where a clone of main shows one, and a clone of
+main holds none.
 
 The RTL is frozen at commit 9315e86. From there on an RTL change needs a
 reason from a report, a review or a failing test, recorded in runs/. The tile
@@ -32,9 +40,9 @@ tile, and the cluster die is 555.984 um by 297.0 um.
 ## Targets and results
 
 The table below gives each target of the specification against the result of
-the release run (commit 0b7d49c: tile run 33, cluster run X and flat 13,
-runs/release.rst) and the check that measured it. Figures that rest on the
-memories' abstract or typical-only views are estimates.
+the release run of 1.1 (commit 7809a26: tile run 33, cluster run F14 and its
+flat timing, runs/release_1_1.rst) and the check that measured it. Figures that
+rest on the memories' abstract or typical-only views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -44,21 +52,24 @@ memories' abstract or typical-only views are estimates.
 | Tile cells after synthesis | 25,000 planned, 50,000 ceiling | 31,374 | tile sign-off |
 | Top cells after synthesis | 14,000 planned, 28,000 ceiling | 17,994 | cluster sign-off |
 | Tile setup and hold, routed and extracted | no negative slack | setup +22.2 ps, hold +15.6 ps | tile sign-off |
-| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows; worst functional path +91.3 ps), hold +13.3 ps | cluster sign-off, runs/worst_paths.rst |
-| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +31.6 ps (SS) and +16.4 ps (FF), both modes | flat 13, `make flat-timing` |
-| Insertion delay to every flop and macro | at most 595 ps | 460.2 ps | flat 13 |
-| Skew across the cluster | at most 100 ps | 58.5 ps spread of all clock arrivals | flat 13 |
-| Tile port budgets in every context | the one rebudgeted set holds | every group, least margin +3.0 ps (scan_in in func, u_tile_7) | flat 13, runs/flat_timing.rst |
-| Routing | no router markers, no global-route overflow | 0 markers at both levels; 258 tracks over the adjusted capacity at the cluster's global routing, within the reserve (open) | both sign-off runs, cluster run X, runs/cluster_congestion.rst |
+| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows), hold +7.7 ps | cluster sign-off |
+| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +29.4 ps (SS) and +6.0 ps (FF), both modes | own check of the release run, `make flat-timing` |
+| Insertion delay to every flop and macro | at most 595 ps | 483.1 ps | flat timing of the release run |
+| Skew across the cluster | at most 100 ps | 49.9 ps spread of all clock arrivals | flat timing of the release run |
+| Tile port budgets in every context | the one rebudgeted set holds | every group, least setup margin +59.6 ps (scan_in in func, u_tile_7), least hold margin +29.2 ps | flat timing of the release run |
+| Routing | no router markers, no global-route overflow | 0 markers at both levels; 193 tracks over the adjusted capacity after the cluster's last congestion round, within the reserve (open) | both sign-off runs, `make targets`, runs/cluster_congestion.rst |
 | Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles on one cycle | `make latency` |
 | Row sums to bank | at most 6 cycles | 3 to 6 cycles | `make latency` |
 | Top channels | at most 12 um | 10.15 um | `make targets` |
-| SLVT cells | at most 28% per level | tile 7.9%, top 13.8% | `make targets` |
+| SLVT cells | at most 28% per level | tile 7.9%, top 12.5% | `make targets` |
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | both sign-off runs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.10% top (VSS; VDD 1.01%), estimates | both sign-off runs |
-| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.9 mW cluster, estimates | both sign-off runs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.18% top (VSS; VDD 1.01%) top, estimates | both sign-off runs |
+| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.5 mW cluster of which 6.4 mW in the top (638.9 and 6.8 mW in release 1.0), estimates | both sign-off runs |
 | Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone, cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
 | Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists | `make scan-shift` |
+| Stations under their tile columns | centroid in the tile's x-span, 90% of cells in the span and half a channel | centroids of stations 0, 3, 4 and 7 outside, 9.9% to 69.1% of registers in column (open) | `make targets`, runs/cluster_floorplan.rst |
+| Buffers the flow adds to the top after placement | at most 8,000 | 3,058 (2,808 hold), 26,909 placed cells | `make targets`, runs/hold_buffers.rst |
+| Flow slack before the cluster's ECO round | no negative figure | setup 0 ps (printed -0.0; the lockup latches borrow to exactly 0), hold +9.8 ps | `make targets`, runs/eco.rst |
 
 ## Use
 
@@ -125,9 +136,9 @@ design, so there is no eco/ folder of patches.
 | Deliverable | Where |
 |---|---|
 | RTL and its testbench | rtl/, tb/kmte_tb.sv (and the tile testbench tb/kmte_tile_tb.sv) |
-| Constraints by mode | constraints/kmte_tile.sdc, constraints/kmte_tile.shift.sdc, constraints/kmte_cluster.sdc, constraints/kmte_cluster.shift.sdc |
+| Constraints by mode | constraints/kmte_tile.sdc, constraints/kmte_tile.shift.sdc, constraints/kmte_cluster.sdc, constraints/kmte_cluster.shift.sdc; resolved for each corner by `make handoff` |
 | Synthesis | tools/synth.tcl |
-| Scan | flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl, flow/kmte_cluster/scan_stitch.tcl |
+| Scan | flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl, flow/kmte_cluster/scan_stitch.tcl, flow/kmte_cluster/scan_leaves.tcl |
 | Floorplan | flow/common/geometry.mk, flow/\*/config.mk, flow/\*/pins.tcl, flow/\*/macros.tcl |
 | Power grid | flow/\*/pdn.tcl, flow/kmte_tile/pin_segments.tcl, flow/kmte_cluster/spine_stacks.tcl |
 | Placement | flow/\*/config.mk, flow/common/place_repair.tcl |
@@ -141,30 +152,44 @@ design, so there is no eco/ folder of patches.
 
 ## Open items
 
-signoff/pending is empty. The items below stay open beside it.
+Two targets of release 1.1 stand in signoff/pending, each after at least
+three attempts, with the figures of cluster run F14.
 
-- **Global routing** of the cluster ends 258 tracks over the adjusted
-  capacity, all within the routing reserve, which detailed routing clears
-  with no marker. The two causes in the spine (the rail via stacks and the
-  packed placement) were removed, which took the figure from 2,521 tracks
-  (runs/cluster_congestion.rst). Detailed routing therefore starts with
-  overflow, against the aim of none.
+- **Stations** are not under their tile columns. Three floorplans that held
+  each station in the spine under its tile overflowed global routing by
+  10,101 to about 47,500 tracks, because the 256-bit load and gather buses
+  and the descriptor bus then run the length of the spine
+  (runs/cluster_floorplan.rst). The stations stay where the placer puts them,
+  between their tiles and the west units, and the flow holds the
+  station-to-tile paths to the tile budgets. Meeting the target needs the
+  gather bus chained column by column, an RTL change that no failing test
+  asks for.
+- **Global routing** of the cluster ends 193 tracks over the adjusted
+  capacity after its last congestion round (167 after the first route), all
+  within the unchanged reserve, and detailed routing clears it with no marker.
+  Sparser rail stacks, more congestion rounds, lower densities, blockages and
+  scan chains ordered by clock leaf took the first route to between 38 and 315
+  tracks, and the hold repair at global routing, which pads endpoints that
+  meet its margin, adds the rest (runs/cluster_congestion.rst).
+
+The items below stay open beside them.
+
+- **Hold padding and in_data.** Of the top's 2,808 hold buffers, 1,321 sit
+  on tile-to-station paths that the repair at global routing padded although
+  they met the margin, and 672 on `in_data` into the ingress unit, whose
+  registers are clocked later than the mean arrival that the port delay
+  counts from (runs/hold_buffers.rst). Neither cause was removed.
 - **Tile mutants.** By the cluster testbench alone the tile draw catches 26
   of 30, exactly the release bar; the four survivors cannot be seen at the
   cluster ports (runs/tile_mutants.rst).
-- **Stations.** The placer does not put each station under its tile column,
-  because synthesis flattens the top; the flow holds the station-to-tile
-  paths to the tile budgets instead.
-- **Scan inputs in the functional mode** keep the least flat margin, 3.0 ps
-  at `u_tile_7/scan_in[0]`, behind the lockup latches (runs/flat_timing.rst).
 - **Deck windows.** drc ran the deck on the windows that the sign-off command
-  draws, 36 of the tile's 169 and 336 of the cluster's 1,680, and found no
-  judged marker. The other windows were not checked in the release run. The
-  memories are empty cells in the GDS, so the deck does not see inside them.
+  draws, 36 of the tile's 169 and 336 of the cluster's 1,680, and found no judged marker. The other windows were not
+  checked in the release run. The memories are empty cells in the GDS, so the
+  deck does not see inside them.
 - **Memory estimates.** The memories have abstract, typical-only views, so
   their timing, power and drop figures are estimates.
 - **Hand-off SDC.** The project's constraints load `at_mean_arrival` from
   the sign-off command's SDC library. `make handoff` writes them for each
   level, mode and corner with the reference register resolved, and reads each
   in a plain timing session against the project's constraints on the same
-  database (runs/handoff_sdc.rst).
+  database (runs/handoff_sdc.rst, on the release 1.0 build).
