@@ -169,3 +169,6 @@ s on an otherwise idle machine (load average 0.03 at the start).
 On commit 0b7d49c, on a new machine of the same size, it passed in 17 min
 49.0 s beside the release run of both levels on 8 cores (load average 1.66 at
 the start and 10.59 at the end).
+
+On commit 7809a26, the release 1.1 commit, it passed in 19 min 50.8 s beside
+the release run on 8 cores (load average 11.12 at the end).
