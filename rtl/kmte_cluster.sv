@@ -85,7 +85,7 @@ module kmte_cluster
   logic [TILES-1:0]       gather_ready;
   logic [TILES-1:0]       gather_select;
   logic                   gather_take;
-  logic [255:0]           gather_data [TILES];
+  logic [255:0]           gather_chain [TILES];
   logic [255:0]           gather_bus;
 
   // Tile ports
@@ -253,8 +253,15 @@ module kmte_cluster
   // Stations, tile t under column t % 4
   // ---------------------------------------------------------------------------
 
+  // The gather chain runs west from the east end and visits the stations in the order
+  // 7, 3, 6, 2, 5, 1, 4, 0: column group c passes on the chain of the groups east of it.
+  // gather_chain[t] is the chain at station t's output; CHAIN_PREV gives each station's input.
+  localparam int CHAIN_PREV [TILES] = '{4, 5, 6, 7, 1, 2, 3, 0};
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_station
-    kmte_station u_station (
+    kmte_station #(
+      .CHAIN_HEAD (tile == 7)
+    ) u_station (
       .clk           (clk),
       .rst_n         (reset_column[tile % 4]),
       .scan_en       (scan_en),
@@ -282,7 +289,8 @@ module kmte_cluster
       .gather_select (gather_select[tile]),
       .gather_take   (gather_take),
       .gather_ready  (gather_ready[tile]),
-      .gather_data   (gather_data[tile]),
+      .gather_in     ((tile == 7) ? 256'd0 : gather_chain[CHAIN_PREV[tile]]),
+      .gather_out    (gather_chain[tile]),
       .sts_idle      (tile_sts_idle[tile]),
       .sts_error     (tile_sts_error[tile]),
       .tile_idle     (tile_idle[tile]),
@@ -291,13 +299,8 @@ module kmte_cluster
     );
   end
 
-  // Unselected stations drive zeros, so the gather bus is an OR along the spine
-  always_comb begin
-    gather_bus = '0;
-    for (int tile = TILES - 1; tile >= 0; tile--) begin
-      gather_bus = gather_bus | gather_data[tile];
-    end
-  end
+  // Station 0 ends the chain beside the egress
+  assign gather_bus = gather_chain[0];
 
   // ---------------------------------------------------------------------------
   // Tiles

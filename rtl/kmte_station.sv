@@ -4,6 +4,10 @@
 
 module kmte_station
   import kmte_pkg::*;
+#(
+  // The head of the gather chain has no chain input to merge
+  parameter bit CHAIN_HEAD = 1'b0
+)
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +41,8 @@ module kmte_station
   input  logic         gather_select,
   input  logic         gather_take,
   output logic         gather_ready,
-  output logic [255:0] gather_data,
+  input  logic [255:0] gather_in,
+  output logic [255:0] gather_out,
 
   input  logic         sts_idle,
   input  logic         sts_error,
@@ -94,6 +99,7 @@ module kmte_station
   logic                     gather_selected;
   logic                     dr_ready_last;
   logic [2:0]               gather_claimed;
+  logic [255:0]             gather_data;
 
   // ---------------------------------------------------------------------------
   // Descriptor drop register
@@ -308,6 +314,17 @@ module kmte_station
   end
 
   assign gather_ready = gather_closed;
+
+  // Gather chain: an unselected station drives zeros, so each station passes on the OR of the
+  // chain input and its own masked beat. The chain is combinational from the stations' beat
+  // registers to the egress's output register.
+  if (CHAIN_HEAD) begin : g_chain_head
+    logic [255:0] unused_gather_in;
+    assign unused_gather_in = gather_in;
+    assign gather_out       = gather_data;
+  end else begin : g_chain_link
+    assign gather_out = gather_in | gather_data;
+  end
 
   assign station_idle = !header_full & !entry_full & !load_active & (settle_count == '0) & !ld_valid & !desc_valid &
                         (gather_count == '0) & !gather_closed;
