@@ -48,14 +48,16 @@ endef
 # The sources are copied first and synthesis reads the copies, so the netlist
 # and the equivalence reference always come from one set of files, however the
 # sources change meanwhile. Synthesis reruns only when the copies' content does.
-# $(1) level, $(2) sources, $(3) macro Liberty files, $(4) further barred cells
+# $(1) level, $(2) sources, $(3) macro Liberty files, $(4) further barred cells;
+# SYNTH_KEEP_<level> names the modules that stay modules of their own.
 SYNTH_THREADS ?= 4
+SYNTH_KEEP_kmte_cluster := kmte_station
 
 define synthesize
 	@rm -rf $(BUILD)/$(1)/synth/next && mkdir -p $(BUILD)/$(1)/synth/next
 	@cp $(2) $(BUILD)/$(1)/synth/next/
 	@cd $(BUILD)/$(1)/synth && \
-	sum=$$(cat $(addprefix next/,$(notdir $(2))) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(3) | sha256sum | cut -d' ' -f1); \
+	sum=$$({ cat $(addprefix next/,$(notdir $(2))) $(ROOT)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(3); echo "$(SYNTH_KEEP_$(1))"; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$sum" = "$$(cat inputs.sha 2>/dev/null)" ] && [ -f $(1).v ]; then \
 	  echo "$(1): netlist is up to date"; rm -rf next; \
 	else \
@@ -70,6 +72,7 @@ define synthesize
 	  SYNTH_STAGES=$(BUILD)/$(1)/synth/stages \
 	  SYNTH_REPORTS=$(BUILD)/$(1)/synth \
 	  SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_KEEP="$(SYNTH_KEEP_$(1))" \
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl > synth.log 2>&1 || { tail -20 synth.log; exit 1; }; \
 	  grep -E '^(cells|registers|area)|FLOW-040' synth.log; \
 	  echo "$$sum" > inputs.sha; \

@@ -29,6 +29,11 @@ set_design_rules -same_polarity
 # Design
 # ----------------------------------------------------------------------------
 set top $::env(DESIGN_NAME)
+# Modules named in SYNTH_KEEP stay modules of their own, so their instances keep
+# their names in the netlist and the layout.
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
