@@ -168,6 +168,7 @@ cluster-floorplan: cluster-synth
 
 cluster-place: cluster-floorplan
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/place, \
+	  $(CLUSTER_FLOW)/column_groups.tcl $(CLUSTER_FLOW)/post_global_place.tcl \
 	  $(CLUSTER_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/place_repair.tcl, \
 	  $(CLUSTER_RESULTS)/3_1_place_gp_skip_io.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),place)

@@ -63,14 +63,16 @@ export MAX_ROUTING_LAYER     = M7
 # three tile columns, where global routing overflowed on every horizontal
 # layer (run M), and left the east spine empty. At 0.26 they reach further
 # east than at 0.32, and the first global route overflowed by 146 tracks
-# against 214 (cluster runs F4 and F1).
-export PLACE_DENSITY          = 0.26
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL  = $(COMMON_DIR)/place_repair.tcl
-export SCAN_CHAINS            = 8
-export TNS_END_PERCENT        = 100
+# against 214 (cluster runs F4 and F1). The column groups and the port group
+# are held to their places by regions during global placement.
+export PLACE_DENSITY                = 0.26
+export GPL_TIMING_DRIVEN            = 1
+export GPL_ROUTABILITY_DRIVEN       = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/column_groups.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL        = $(COMMON_DIR)/place_repair.tcl
+export SCAN_CHAINS                  = 8
+export TNS_END_PERCENT              = 100
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
