@@ -183,7 +183,7 @@ cluster-cts: cluster-place
 
 cluster-grt: cluster-cts
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/grt, \
-	  $(COMMON_FLOW)/stage_figures.tcl, \
+	  $(CLUSTER_FLOW)/pre_global_route.tcl $(COMMON_FLOW)/stage_figures.tcl, \
 	  $(CLUSTER_RESULTS)/5_1_grt.odb)
 	$(call orfs,kmte_cluster,$(PNR_THREADS),grt)
 

@@ -98,6 +98,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/stage_figures.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_figures.tcl
