@@ -29,6 +29,12 @@ foreach net {VDD VSS} {
   }
 }
 
+# Every bus of the spine leaves the port group across column group 0, where
+# global routing ran short of M4 and M6 tracks (cluster runs R2 and R4). The
+# straps there keep no rail stack in the spine.
+set bare_west [expr {round(($::env(KMTE_TILE_WEST) + 50.0) * $dbu)}]
+set bare_east [expr {round(($::env(KMTE_TILE_WEST) + 125.0) * $dbu)}]
+
 set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -42,8 +48,10 @@ foreach net {VDD VSS} {
         continue
       }
       set row   [expr {(([$box yMin] + [$box yMax]) / 2) / $row_height}]
-      set strap [expr {(([$box xMin] + [$box xMax]) / 2) / $strap_pitch}]
-      if {($row / 2 + $strap) % 2 == 0 || $row ni $full_rows} continue
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set strap  [expr {$middle / $strap_pitch}]
+      set bare   [expr {$middle > $bare_west && $middle < $bare_east}]
+      if {(($row / 2 + $strap) % 2 == 0 && !$bare) || $row ni $full_rows} continue
       odb::dbSBox_destroy $box
       incr removed
     }
