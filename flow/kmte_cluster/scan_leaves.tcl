@@ -12,8 +12,9 @@
 set block [ord::get_db_block]
 
 # Scan inputs and the scan_out port behind a net, through buffers and pairs
-# of inverters that placement repair put on a link. Each is given with the
-# pin or port where its way leaves the net, and the count of inversions.
+# of inverters, clock inverters among them, that placement repair put on a
+# link. Each is given with the pin or port where its way leaves the net, and
+# the count of inversions.
 proc scan_ends {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -22,10 +23,10 @@ proc scan_ends {net {inverted 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list si $iterm $iterm $inverted]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set next [output_net $inst]
       if {$next eq "NULL"} continue
-      foreach end [scan_ends $next [expr {$inverted ^ [string match INV* $master]}]] {
+      foreach end [scan_ends $next [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]] {
         lappend found [list [lindex $end 0] [lindex $end 1] $iterm [lindex $end 3]]
       }
     }
