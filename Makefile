@@ -175,7 +175,7 @@ cluster-place: cluster-floorplan
 
 cluster-cts: cluster-place
 	$(call content_guard,$(BUILD)/kmte_cluster/stamps/cts, \
-	  $(CLUSTER_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/scan_en.tcl $(CLUSTER_FLOW)/ingress_clock.tcl $(CLUSTER_FLOW)/scan_leaves.tcl \
+	  $(CLUSTER_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl $(CLUSTER_FLOW)/scan_en.tcl $(CLUSTER_FLOW)/scan_leaves.tcl \
 	  $(ROOT)/constraints/kmte_cluster.flow.sdc $(ROOT)/constraints/kmte_tile.sdc \
 	  $(ROOT)/constraints/kmte_tile.shift.sdc $(ROOT)/constraints/kmte_cluster.shift.sdc, \
 	  $(CLUSTER_RESULTS)/4_1_cts.odb)

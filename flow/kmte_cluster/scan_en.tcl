@@ -119,11 +119,6 @@ utl::info FLW 952 [format "scan_en: port arrival %.1f / %.1f ps, limits %.1f ps 
   $early $arrival [expr {$arrival + $share_max}] [expr {$arrival + $rest}]]
 
 # ----------------------------------------------------------------------------
-# Ingress port clock
-# ----------------------------------------------------------------------------
-source [file join $here ingress_clock.tcl]
-
-# ----------------------------------------------------------------------------
 # Chains by clock leaf
 # ----------------------------------------------------------------------------
 # The tree exists from here on, so the top flops of each chain are ordered by
