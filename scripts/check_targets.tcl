@@ -72,7 +72,8 @@ set channel_limit      [limit CHANNEL_LIMIT 12.0]
 set slvt_limit         [limit SLVT_LIMIT 28.0]
 set station_share      90.0
 set overflow_limit     0
-set added_buffer_limit 8000
+set added_buffer_limit [limit ADDED_BUFFER_LIMIT 4000]
+set boundary_net_limit [limit BOUNDARY_NET_LIMIT 800]
 
 # ----------------------------------------------------------------------------
 # Database
@@ -256,9 +257,10 @@ if {$level eq "kmte_cluster"} {
 # ----------------------------------------------------------------------------
 # Stations under their columns
 # ----------------------------------------------------------------------------
-# Cells are found by the name prefix of their instance, with '.' or '/' after
-# it. A flattened netlist keeps that prefix on registers only, so the figures
-# of such a netlist leave out the station's logic.
+# Cells are found by the name prefix of their instance, with '/' or '.' after
+# it. Synthesis keeps the station as a module, so all its cells carry the
+# prefix and '/'. Builds from a flattened netlist keep it, joined by '.', on
+# registers and clock gates only, and their figures leave out the logic.
 proc unit_cells {cells prefix} {
   set found {}
   foreach inst $cells {
@@ -339,6 +341,83 @@ if {$level eq "kmte_cluster"} {
     lassign [centroid $cells] x y
     figure ${unit}_x_um [format %.2f [expr {$x / $dbu}]]
     figure ${unit}_y_um [format %.2f [expr {$y / $dbu}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Nets across the column-group boundaries
+# ----------------------------------------------------------------------------
+# A boundary is the centre line of the channel between two tile columns, and
+# a net crosses it when a wire segment of the net runs across the line inside
+# the spine. Vias and north-south segments that only straddle the line do not
+# count. Boundary 0|1 is reported only, because the port group's region
+# reaches 16 um into column 1 and its own nets cross that line.
+if {$level eq "kmte_cluster"} {
+  set boxes {}
+  for {set index 0} {$index < 8} {incr index} {
+    set tile [$block findInst u_tile_$index]
+    if {$tile ne "NULL"} {
+      lappend boxes [$tile getBBox]
+    }
+  }
+  if {[llength $boxes] == 8} {
+    set spine_bottom [tcl::mathfunc::max {*}[lmap box [lrange $boxes 0 3] {$box yMax}]]
+    set spine_top    [tcl::mathfunc::min {*}[lmap box [lrange $boxes 4 7] {$box yMin}]]
+  }
+  if {[llength $boxes] != 8 || $spine_top <= $spine_bottom} {
+    fault "no spine found between u_tile_0 to u_tile_3 and u_tile_4 to u_tile_7, so no boundary is counted"
+  } else {
+    set lines {}
+    for {set column 0} {$column < 3} {incr column} {
+      set west [expr {max([[lindex $boxes $column] xMax], [[lindex $boxes [expr {$column + 4}]] xMax])}]
+      set east [expr {min([[lindex $boxes [expr {$column + 1}]] xMin], [[lindex $boxes [expr {$column + 5}]] xMin])}]
+      lappend lines [expr {($west + $east) / 2.0}]
+    }
+
+    set crossing [dict create 0 0 1 0 2 0]
+    set routed   0
+    set shapes   [odb::dbWireShapeItr]
+    set shape    [odb::dbShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      incr routed
+      set crossed [dict create]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        if {[$shape yMax] <= $spine_bottom || [$shape yMin] >= $spine_top} continue
+        if {[$shape xMax] - [$shape xMin] <= [$shape yMax] - [$shape yMin]} continue
+        for {set column 0} {$column < 3} {incr column} {
+          set line [lindex $lines $column]
+          if {[$shape xMin] < $line && [$shape xMax] > $line} {
+            dict set crossed $column 1
+          }
+        }
+      }
+      foreach column [dict keys $crossed] {
+        dict incr crossing $column
+      }
+    }
+
+    if {$routed == 0} {
+      fault "no signal net of $::env(DATABASE) has routed wire"
+    } else {
+      puts [format "boundaries counted on %d routed nets in the spine from y = %.2f to %.2f um" \
+              $routed [expr {$spine_bottom / $dbu}] [expr {$spine_top / $dbu}]]
+      dict for {column count} $crossing {
+        set next [expr {$column + 1}]
+        set x    [expr {[lindex $lines $column] / $dbu}]
+        puts [format "boundary %d|%d at x = %.2f um: %d nets" $column $next $x $count]
+        figure boundary_${column}_${next}_nets $count
+        if {$column == 0} continue
+        if {$count > $boundary_net_limit} {
+          fault [format "%d nets cross the boundary of columns %d and %d at x = %.2f um, over %.0f" \
+                   $count $column $next $x $boundary_net_limit] boundary_nets
+        }
+      }
+    }
   }
 }
 
@@ -481,7 +560,7 @@ if {$level eq "kmte_cluster"} {
     figure added_buffers_$group $count
   }
   if {$total > $added_buffer_limit} {
-    fault "$total buffers added after placement, over $added_buffer_limit"
+    fault [format "%d buffers added after placement, over %.0f" $total $added_buffer_limit]
   }
 }
 
@@ -489,7 +568,7 @@ if {$level eq "kmte_cluster"} {
 # Open items that are met
 # ----------------------------------------------------------------------------
 if {$level eq "kmte_cluster"} {
-  foreach key {stations_under_columns global_route_overflow} {
+  foreach key {stations_under_columns boundary_nets global_route_overflow} {
     if {$key in $pending_keys && $key ni $used_keys} {
       fault "$key stands in $::env(PENDING_FILE) but its target is met"
     }

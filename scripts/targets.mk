@@ -21,7 +21,7 @@ TARGETS_PENDING         ?= $(ROOT)/signoff/pending
 
 # Both levels are judged before the target fails, each into a log of its own.
 # A limit can be tightened for a fault run (UTILIZATION_POINTS, CHANNEL_LIMIT,
-# SLVT_LIMIT).
+# SLVT_LIMIT, ADDED_BUFFER_LIMIT, BOUNDARY_NET_LIMIT).
 targets:
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; \
