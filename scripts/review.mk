@@ -1,5 +1,5 @@
 # ============================================================================
-# review.mk : worst paths and hold buffers of the routed levels
+# review.mk : worst paths and hold buffers of the levels
 # ============================================================================
 
 PATHS_DIR          ?= $(BUILD)/paths
@@ -24,12 +24,25 @@ paths_libs   = $(if $(filter slow,$(call paths_corner,$(1))),$(SLOW_LIBS),$(FAST
 paths_db     = $(if $(filter kmte_tile,$(call paths_level,$(1))),$(PATHS_TILE_DB),$(PATHS_CLUSTER_DB))
 paths_spef   = $(if $(filter kmte_tile,$(call paths_level,$(1))),$(PATHS_TILE_SPEF),$(PATHS_CLUSTER_SPEF))
 
-.PHONY: paths $(addprefix paths-,$(PATHS_SESSIONS))
+# Spine path groups of the cluster, setup at the slow corner, on the placed
+# and on the routed database
+SPINE_GROUPS   ?= $(ROOT)/scripts/spine_groups.tcl
+SPINE_PLACE_DB ?= $(call results,kmte_cluster)/3_place.odb
+SPINE_STAGES   := place final
+SPINE_HEADER   := printf '%-6s %-15s %8s %8s %8s %7s  %-14s %s\n' stage group slack arrival used station estimate \
+                    "worst path"
 
-paths: $(addprefix paths-,$(PATHS_SESSIONS))
+spine_db   = $(if $(filter place,$(1)),$(SPINE_PLACE_DB),$(PATHS_CLUSTER_DB))
+spine_spef = $(if $(filter place,$(1)),,$(PATHS_CLUSTER_SPEF))
+
+.PHONY: paths $(addprefix paths-,$(PATHS_SESSIONS)) $(addprefix paths-spine-,$(SPINE_STAGES))
+
+paths: $(addprefix paths-,$(PATHS_SESSIONS)) $(addprefix paths-spine-,$(SPINE_STAGES))
 	@{ printf '%-13s %-6s %-6s %9s %7s %9s %7s  %s\n' level corner check worst stages "no lockup" stages \
 	    "worst path without a lockup latch"; \
-	  cat $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).summary); } > $(PATHS_DIR)/summary.txt
+	  cat $(foreach session,$(PATHS_SESSIONS),$(PATHS_DIR)/$(session).summary); \
+	  echo; $(SPINE_HEADER); \
+	  cat $(foreach stage,$(SPINE_STAGES),$(PATHS_DIR)/spine_$(stage).summary); } > $(PATHS_DIR)/summary.txt
 	@cat $(PATHS_DIR)/summary.txt
 
 $(addprefix paths-,$(PATHS_SESSIONS)): paths-%:
@@ -41,6 +54,17 @@ $(addprefix paths-,$(PATHS_SESSIONS)): paths-%:
 	  OUT_FILE=$(PATHS_DIR)/$*.txt) \
 	  > $(PATHS_DIR)/$*.log 2>&1 || { grep -E 'PATHS-ERROR|^Error' $(PATHS_DIR)/$*.log || tail -3 $(PATHS_DIR)/$*.log; exit 1; }
 	@echo "$*: $(PATHS_DIR)/$*.txt"
+
+$(addprefix paths-spine-,$(SPINE_STAGES)): paths-spine-%:
+	@mkdir -p $(PATHS_DIR) && rm -f $(PATHS_DIR)/spine_$*.txt $(PATHS_DIR)/spine_$*.summary
+	@$(call PNR_RUN,$(ROOT)/scripts/spine_paths.tcl, \
+	  STAGE=$* LIB_FILES="$(strip $(SLOW_LIBS) $(PATHS_TILE_VIEWS)/kmte_tile_slow.lib)" \
+	  DATABASE=$(call spine_db,$*) SPEF_FILE=$(call spine_spef,$*) \
+	  SDC_FILE=$(ROOT)/constraints/kmte_cluster.sdc GROUPS_FILE=$(SPINE_GROUPS) \
+	  OUT_FILE=$(PATHS_DIR)/spine_$*.txt) \
+	  > $(PATHS_DIR)/spine_$*.log 2>&1 || { grep -E 'PATHS-ERROR|^Error' $(PATHS_DIR)/spine_$*.log || tail -3 $(PATHS_DIR)/spine_$*.log; exit 1; }
+	@$(SPINE_HEADER); cat $(PATHS_DIR)/spine_$*.summary
+	@echo "spine-$*: $(PATHS_DIR)/spine_$*.txt"
 
 # ----------------------------------------------------------------------------
 # Hold buffers of the cluster
