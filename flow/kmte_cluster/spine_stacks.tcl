@@ -30,10 +30,11 @@ foreach net {VDD VSS} {
 }
 
 # Every bus of the spine leaves the port group across column group 0, where
-# global routing ran short of M4 and M6 tracks (cluster runs R2 and R4). The
-# straps there keep no rail stack in the spine.
-set bare_west [expr {round(($::env(KMTE_TILE_WEST) + 50.0) * $dbu)}]
-set bare_east [expr {round(($::env(KMTE_TILE_WEST) + 125.0) * $dbu)}]
+# global routing ran short of M4 and M6 tracks (cluster runs R2 and R4). There
+# each rail keeps a stack at every third strap only. With none, the drop rose
+# to 4.7% (cluster run R9).
+set sparse_west [expr {round(($::env(KMTE_TILE_WEST) + 50.0) * $dbu)}]
+set sparse_east [expr {round(($::env(KMTE_TILE_WEST) + 125.0) * $dbu)}]
 
 set removed 0
 foreach net {VDD VSS} {
@@ -50,8 +51,9 @@ foreach net {VDD VSS} {
       set row   [expr {(([$box yMin] + [$box yMax]) / 2) / $row_height}]
       set middle [expr {([$box xMin] + [$box xMax]) / 2}]
       set strap  [expr {$middle / $strap_pitch}]
-      set bare   [expr {$middle > $bare_west && $middle < $bare_east}]
-      if {(($row / 2 + $strap) % 2 == 0 && !$bare) || $row ni $full_rows} continue
+      set sparse [expr {$middle > $sparse_west && $middle < $sparse_east}]
+      set keep   [expr {($row / 2 + $strap) % ($sparse ? 3 : 2) == 0}]
+      if {$keep || $row ni $full_rows} continue
       odb::dbSBox_destroy $box
       incr removed
     }
