@@ -134,3 +134,68 @@ The findings of the second review are listed in the table below.
      - With one result packet per tile and Write, the egress serves one tile at a time at a quarter of its rate.
      - One result packet per Write carries all eight tiles, beat by beat in tile order, since every tile drains the same count.
      - ``+test=workload``
+
+3 Spine review for release 1.2
+===============================
+
+The spine of release 1.2, with the stations under their tile columns and the
+gather chain (sections 4 and 6.4 of doc/spec.rst), was reviewed in the same
+way, and the plan was changed where a fix is given. The rows of this section
+are numbered S1 to S9 on their own and are not the S rows of section 2.
+
+The findings of the spine review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - serious
+     - With a register at the west edge of each column group, a beat of column group c passes c + 1 registers. Station 2's beat taken in cycle t and station 4's taken in t + 2 are both in column group 0 in cycle t + 2 and are captured as one OR-ed beat, and station 3's beat, taken in t + 1, arrives after them. The result packet then has merged beats out of tile order, and ``out_last`` marks the wrong beat.
+     - The chain is combinational from the stations' beat registers to the egress's output register, with the egress protocol of release 1.1 (select registered in the station, take in the cycle the egress reads the beat). A registered chain is used only if this fails placed timing, and then with one common take-to-arrival latency for all stations and an egress buffer sized for it.
+     - ``+test=backpressure`` and ``+test=workload``, which compare each result beat and ``out_last`` in tile order, on the RTL and the netlists in the sign-off run, and ``make paths`` (gather chain, setup at SS at placement and at sign-off)
+   * - S2
+     - serious (already handled)
+     - The router withholds ``out_credit`` and the drain of a Write stops. The next layer's SetOVNLayout and ExecuteStreaming then clear or accumulate into sums of that output half that have not been drained.
+     - No RTL change. The issue unit of release 1.1 holds SetOVNLayout and ExecuteStreaming of half h while any tile drains half h (section 5 of doc/interface.rst), and the rule stays in release 1.2.
+     - ``+test=backpressure`` (case random_1) withholds credits across such a boundary. Its router grants each egress credit 1 to 24 cycles after the beat that spent it and raises ``out_ready`` in 40% of cycles, and in random_1 the third layer's Write of half 1 shares an ingress beat with the fourth layer's SetOVNLayout of half 1, whose ExecuteStreamings also use half 1. That Write covers four output VNs (eight drain beats a tile), which the tile's drain skid and the station's gather entries hold, so its sums have all left the banks by the cycle in which the SetOVNLayout would issue without the hold. With the hold taken out of the issue unit this run still passes, and ``+test=r8_two_layer`` fails at egress beat 9 with credits granted at once. The locked testbench has no run that withholds credits while undrained sums of the reused half are still in the banks. The gap is listed here for the next testbench change.
+   * - S3
+     - minor
+     - Station 7 stands at about x = 490 um, so the chain runs at least 470 um to the egress. It launches at the east end of the clock tree and captures near the root, so skew and OCV on the unshared branches add to it, and the chain comes to 800 to 850 ps at SS rather than the 650 ps first estimated.
+     - The estimate is corrected, and the spine paths' budget is given in section 4.2 of doc/spec.rst.
+     - ``make paths``, worst paths of the gather chain, select and take, descriptor bus and load bus at placement and at sign-off
+   * - S4
+     - minor
+     - The egress's select and take (9 wires) also run about 480 um east to station 7, and the scan chains and the stations' reset pipeline run along the spine, which the plan said carried no other signal.
+     - They are counted with the spine's buses and at each group boundary, and select and take join the long paths (sections 4.1, 4.2 and 6.3 of doc/spec.rst).
+     - ``make paths`` (select and take) and ``make targets`` (routed nets at each boundary)
+   * - S5
+     - minor
+     - Under column 0 the port group (about 2,700 um2), stations 0 and 4 (about 500 um2) and the bus repeaters fill about 70% of the 5,136 um2 span, so column group 0 cannot be centred there.
+     - The port group's region also takes the west strip, the first channel and the spine of column 1 west of column group 1. Column group 0 takes a band along each tile row's pin edge, with the port group in the middle band (section 6.4 of doc/spec.rst).
+     - Placement density map, and ``make targets`` (station placement)
+   * - S6
+     - minor (not a fault)
+     - If synthesis flattened the issue unit, the latency probe's ``u_issue.issue_valid`` would not resolve.
+     - None. The probe is bound on the RTL only, for the latency target, and the netlist benches do not bind it.
+     - ``make latency`` on the release 1.2 RTL
+   * - S7
+     - minor
+     - Station 7's chain input is constant zero, but a module that synthesis keeps cannot drop the 256 OR gates on that input.
+     - The parameter ``CHAIN_HEAD`` marks the head of the chain, which passes its own beat only.
+     - Synthesized cell count of the top in the sign-off run, against release 1.1
+   * - S8
+     - minor
+     - The plan's reason for the change counted about 400 port wires a tile, where a tile has about 210, and named only column 3's stations as outside their span, though column 0's were outside as well.
+     - Corrected. In cluster run F14 the centroids of stations 0, 3, 4 and 7 lie outside their tiles' spans (runs/targets.rst).
+     - None needed
+   * - S9
+     - minor
+     - Using the spare cycle of the descriptor path moves the start to cycle 4 after issue, and the frozen tile's early ready flags then leave one idle cycle per descriptor.
+     - The spare cycle stays unused. If it is ever used, its idle cycle is counted in the throughput budget.
+     - ``make latency`` (start 3 cycles after issue in all eight tiles) and ``FIGURE macs_per_cycle`` of ``+test=workload``

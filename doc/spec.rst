@@ -147,31 +147,135 @@ step.
 4 Top
 =====
 
-The top logic sits in the spine and the channels. The network port logic
-serves the pins at the west end, and each station serves the north and south
-tile of one column. Synthesis flattens the top, so its units have no region of
-their own, and the placer spreads them at a target density of 0.32
-(runs/cluster_congestion.rst). The paths between the stations and the tiles
-are held to the tile port budgets during layout instead
-(constraints/kmte_cluster.flow.sdc). The units are listed in the table below.
+The top logic sits in the spine in five groups from west to east. The port
+group holds the ingress, configuration decode, issue, load distribution,
+egress, status and reset units at the west end, beside the network pins.
+Column group c (c = 0 to 3) holds the stations of tile c in the south row and
+tile c + 4 in the north row, under tile column c. Synthesis keeps
+``kmte_station`` as a module of its own and flattens the other units, so the
+netlist keeps the gather chain and the stations keep their names
+(``g_station[N].u_station``) for the floorplan (section 6.4). The paths
+between the stations and the tiles are held to the tile port budgets during
+layout (constraints/kmte_cluster.flow.sdc). The units are listed in the table
+below.
 
-===================== ================== ====================================================================
-Unit                  Module             Function
-===================== ================== ====================================================================
-Ingress               kmte_ingress       Registered ready, packet buffer, credit return
-Configuration decode  kmte_cfg_decode    Packet checks, descriptor and load header extraction
-Descriptor issue      kmte_issue         In-order queue, issue when the engine is idle in all eight tiles
-Load distribution     kmte_load_dist     Load beats east to the stations of the tiles in the mask
-Station               kmte_station       Drop register, 256-to-64-bit load serializer, drain gather
-Egress                kmte_egress        Result packets, tile interleave, egress credits
-Status                kmte_status        Status outputs
-Reset synchronizer    kmte_reset_sync    Asynchronous assertion and synchronous release of rst_n
-===================== ================== ====================================================================
+===================== ================== ============ ==========================================================
+Unit                  Module             Group        Function
+===================== ================== ============ ==========================================================
+Ingress               kmte_ingress       Port         Registered ready, packet buffer, credit return
+Configuration decode  kmte_cfg_decode    Port         Packet checks, descriptor and load header extraction
+Descriptor issue      kmte_issue         Port         In-order queue, issue when the engine is idle in all tiles
+Load distribution     kmte_load_dist     Port         Load beats east to the stations of the tiles in the mask
+Egress                kmte_egress        Port         Result packets, tile interleave, egress credits
+Status                kmte_status        Port         Status outputs
+Reset synchronizer    kmte_reset_sync    Port         Asynchronous assertion and synchronous release of rst_n
+Reset pipeline        kmte_cluster       Port         Equal-depth reset registers for each column and each tile
+Station               kmte_station       Column c     Drop register, 256-to-64-bit load serializer, drain
+                                                      gather, one link of the gather chain
+===================== ================== ============ ==========================================================
 
-The synchronized reset reaches all tiles through a pipeline of equal depth, so
-every tile leaves reset on the same cycle. A descriptor leaves the issue
-register in cycle 0 and starts in all tiles in cycle 3. One cycle of the
-4-cycle limit is spare for a spine repeater stage.
+The synchronized reset reaches all tiles and stations through a pipeline of
+equal depth, so every tile leaves reset on the same cycle. A descriptor leaves
+the issue register in cycle 0, is held in the stations' drop registers in
+cycle 1 and in the tiles' port registers in cycle 2, and starts in all eight
+tiles in cycle 3. The 4-cycle limit leaves one spare cycle, which stays
+unused. A register stage in it would move each start to cycle 4, and because the frozen
+tile raises its ready flags early by the released issue and return latency,
+each descriptor would then cost one idle cycle, which the throughput budget of
+section 8 would have to count.
+
+4.1 Spine buses
+---------------
+
+Three buses run east from registers in the port group to registers in the
+stations, each within one cycle. They are listed in the table below with
+their widths in the RTL. Each station takes one bit of ``bus_mask`` and one of
+``gather_select``, and the other wires go to all eight stations.
+
+==================== ============================================= ===== ==================================================
+Bus                  Signals                                       Wires Registers in the station
+==================== ============================================= ===== ==================================================
+Descriptor broadcast ``issue_valid``, ``issue_data[63:0]``         65    Drop register (``desc_valid``, ``desc_data``)
+Load bus             ``bus_valid``, ``bus_first``,                 266   Header and entry registers
+                     ``bus_mask[7:0]``, ``bus_data[255:0]``
+Select and take      ``gather_select[7:0]``, ``gather_take``       9     ``gather_selected``, ``gather_count``,
+                                                                         ``gather_closed``, ``dr_ready``
+==================== ============================================= ===== ==================================================
+
+Result data return west on one 256-bit gather chain. Each station drives its
+output ``gather_out`` with the OR of its input ``gather_in`` and the station's
+beat, which is zero unless the station is selected. The chain visits the stations in
+the order 7, 3, 6, 2, 5, 1, 4, 0, so it leaves each column group westward as
+one 256-bit bus, and station 0's output is the egress's gather bus. Station 7
+is the head of the chain. Its parameter ``CHAIN_HEAD`` leaves out the chain
+input, so the head passes its beat without OR gates on a constant input,
+which synthesis could not remove from a module that it keeps.
+
+The chain is combinational from the stations' beat registers (the four gather
+slots and ``gather_selected``) to the egress's output and skid registers. The
+egress protocol of release 1.1 is kept. The station registers its select, and
+the egress reads the beat in the cycle in which it raises ``gather_take``. The
+chain has no registers, because a registered chain would need one common
+latency from take to arrival for all stations, the east-going take included.
+With a register at each group's edge, beats of different groups taken on
+nearby cycles would meet in one register or arrive out of tile order. A
+registered chain is used only if the combinational chain fails placed timing,
+and then with each station's beat delayed to one common latency and the egress
+buffer sized for it.
+
+Each station returns 13 flags west to the port group, 104 wires for the eight
+stations, as listed in the table below. All are station registers except
+``station_idle``, which is formed from them.
+
+================================ ===== =========================================
+Flag                             Wires Read by
+================================ ===== =========================================
+``ready_seen``                   3     Issue, engine ready in all tiles
+``bank_busy``                    4     Issue, banks being loaded
+``header_free``, ``data_free``   2     Load distribution, load credits
+``gather_ready``                 1     Egress, gathered beat ready
+``tile_idle``, ``tile_error``    2     Status
+``station_idle``                 1     Status
+================================ ===== =========================================
+
+4.2 Spine timing
+----------------
+
+The longest paths of the top run between the ends of the spine, as listed in
+the table below.
+
+===================== ===================================== ============================================ ===================================
+Path                  Launch                                Capture                                      Length
+===================== ===================================== ============================================ ===================================
+Gather chain          Station 7's beat registers,           Egress output and skid registers,            At least 470 um, the head's mask
+                      at about x = 490 um                   at the west pins                             and seven OR stages
+Select and take       Egress packet and credit registers    Station 7's gather registers                 About 480 um
+Descriptor broadcast  Issue register                        Drop registers of column group 3             About 400 um
+Load bus              Load distribution registers           Header and entry registers of column group 3 About 400 um
+===================== ===================================== ============================================ ===================================
+
+Each of these paths joins registers on branches of the clock tree that share
+only its trunk, so up to the 100 ps skew limit and about 50 ps of OCV on the
+unshared branches count against it. The gather
+chain, with up to seven crossings of the spine's height, is the longest. Its
+setup budget at SS (0.63 V, 100 C) is given in the table below, as estimated
+before placement.
+
+====================================================================== ==============
+Item                                                                   ps
+====================================================================== ==============
+Clock-to-output, eight gate stages, repeaters and setup                622 to 672
+Clock skew                                                             up to 100
+OCV on the unshared clock branches                                     about 50
+Setup uncertainty                                                      28
+Total, estimate                                                        800 to 850
+Period                                                                 943
+====================================================================== ==============
+
+The other three paths carry less logic than the chain. ``make paths`` reports
+the worst path of each of the four groups with setup at SS, on the placed
+database and at sign-off. The placed figures decide, before routing starts,
+whether the chain stays combinational.
 
 5 Clocks, modes and test
 ========================
@@ -329,40 +433,107 @@ column the straps stand 3 nm from the tile's shapes. The M7 offset of the top
 grid follows from the same figures (flow/common/geometry.mk).
 
 The network port, ``rst_n``, the status and the scan pins are on the west edge
-within the spine's height, and ``clk`` is at the southwest corner.
+within the spine's height, and ``clk`` is at the southwest corner. The top
+routes on M1 to M7.
 
-The spine's units stand where the placer puts them along the data flow. The
-ingress unit sits at the west end beside the 256 ``in_data`` pins, the egress
-unit beside it toward the ``out_data`` pins, and the issue and load units just
-east of them, from where their buses run east to every station. The stations
-gather in the middle of the spine, between their tiles and the west units.
-The table below gives the placed centroid of each unit's registers in cluster
-run F14 (``make targets``). The stations are not under their tile columns, as
-the specification asks: three floorplans that held them there overflowed
-global routing by 10,101 tracks and more, because the load, descriptor and
-gather buses then run the length of the spine (runs/cluster_floorplan.rst).
-The item stays open in signoff/pending.
+6.3 Spine wires
+---------------
 
-================== ========= ================== ===========================
-Unit               Registers Centroid (x, y) um Share in its tile's column
-================== ========= ================== ===========================
-``u_ingress``      2,377     69.0, 153.9        -
-``u_egress``       689       143.5, 152.5       -
-``u_load_dist``    295       161.0, 146.8       -
-``u_issue``        214       193.8, 150.3       -
-Stations 0 and 4   658 each  229.2, 132.9 and   24.8% and 24.2% (column 0)
-                             225.3, 154.0
-Stations 1 and 5   658 each  261.4, 131.8 and   62.5% and 52.1% (column 1)
-                             266.2, 157.0
-Stations 2 and 6   658 each  314.4, 140.7 and   69.1% and 67.5% (column 2)
-                             319.0, 157.3
-Stations 3 and 7   658 each  339.0, 144.0 and   9.9% each (column 3)
-                             339.1, 152.7
-================== ========= ================== ===========================
- Top signals
-cannot cross the tiles, because the tiles use M1 to M6 and M8 carries power,
-so every east-west bus runs in the spine on M2, M4 and M6. The spine carries
-about 700 such wires at its west end. The top routes on M1 to M7.
+Top signals cannot cross the tiles, because the tiles use M1 to M6 and M8
+carries power, so the top's east-west wires run in the spine on M2, M4 and M6.
+With the stations under their columns, the 204 wires between each tile and its
+station run north or south only. The east-west wires are then the spine buses
+of section 4.1, the reset wires of the stations and tiles, and the scan wires.
+Their count at each boundary between tile columns follows from the RTL and the
+scan stitching, as given in the table below. The first column gives each bus
+in full as it leaves the port group.
+
+==================== ========= ============ =============== =============== ===============
+Bus                  Direction All stations Columns 0 and 1 Columns 1 and 2 Columns 2 and 3
+==================== ========= ============ =============== =============== ===============
+Gather chain         West      256          256             256             256
+Descriptor broadcast East      65           65              65              65
+Load bus             East      266          264             262             260
+Select and take      East      9            7               5               3
+Returning flags      West      104          78              52              26
+Reset                East      12           9               6               3
+Scan                 Both      18           14              10              6
+Total                          730          693             656             619
+==================== ========= ============ =============== =============== ===============
+
+From one boundary to the next, the load bus and the select wires lose the
+bits of the two stations left behind, and the returning flags lose their 26
+flags. Reset counts one wire to the two stations of
+each column east of the boundary and one to each tile. Scan counts
+``scan_en``, ``scan_mode``, and one wire into and one out of each tile east of
+the boundary, because each cluster chain runs from its ``scan_in`` pin through
+its tile and then west through its share of the top's flops to ``scan_out``.
+The clock tree's nets are not counted, and at the boundary of columns 0 and 1
+the port group's own nets cross as well, because its region reaches 16 um
+into column 1.
+
+The spine's 39.96 um give 832 tracks on M4 and 624 on M6, less the power
+stacks, so the buses fit on those two layers with M2 left to the cells.
+``make targets`` counts the routed nets that cross the centre line of each
+channel inside the spine (x = 143.96, 282.64 and 421.31 um). It holds the
+boundaries of columns 1 and 2 and of columns 2 and 3 to at most 800 nets each,
+and reports the boundary of columns 0 and 1 only.
+
+.. note::
+
+   The routed net counts at each boundary are recorded in
+   runs/spine_release_1_2.rst.
+
+6.4 Spine groups
+----------------
+
+Each spine group is held to its place by a placement region, which finds the
+stations by their instance names ``g_station[N].u_station`` and gives every
+other logic cell of the top to the port group
+(flow/kmte_cluster/column_groups.tcl). The regions steer global placement
+only. They are released after it, so that the repair, clock and hold
+buffers, which belong to no group, can also stand in the spine. The regions
+are given in the table below, where the spine runs from y = 128.52 to
+168.48 um.
+
+========================== ================= ================= ===========
+Region                     x, um             y, um             Area, um2
+========================== ================= ================= ===========
+Port group, west           1.08 to 58.32     128.52 to 168.48  2,287
+Port group, middle band    58.32 to 118.37   138.51 to 158.49  1,200
+Port group, east           118.37 to 165.02  128.52 to 168.48  1,864
+Column group 0, station 0  58.32 to 118.37   128.52 to 138.51  600
+Column group 0, station 4  58.32 to 118.37   158.49 to 168.48  600
+Column group 1             165.02 to 233.01  128.52 to 168.48  2,717
+Column group 2             303.70 to 371.68  128.52 to 168.48  2,717
+Column group 3             442.37 to 510.35  128.52 to 168.48  2,717
+========================== ================= ================= ===========
+
+The port group holds 8,253 cells (1,769 um2) before repair, a third of its
+regions, and each column group about 3,300 cells (634 um2), a quarter of
+its region, or half of each band in column 0.
+
+Column groups 1 to 3 take 16 to 84 um from their tiles' west edge, around the
+tiles' pins, which lie 26.6 to 72.7 um from that edge. Column 0 is the
+crowded part of the spine, because it also holds the port group, whose
+ingress unit must sit beside the 256 ``in_data`` pins. Column group 0 takes
+a band of 37 rows (9.99 um) along each tile row's pin edge, from 48 to 108 um
+east of tile 0's west edge, and the port group takes the spine west of it,
+the middle band between the bands and the spine east of it up to column
+group 1. With column group 0 further west the ingress unit was split across
+the span, and global routing overflowed where the two parts met
+(runs/spine_release_1_2.rst).
+
+Every bus of the spine leaves the port group across column group 0, so the
+rails in the spine from 50 to 125 um east of tile 0's west edge carry no via
+stack up to the M7 straps (flow/kmte_cluster/spine_stacks.tcl). Elsewhere in
+the spine each rail keeps a stack at every second strap.
+
+A station is under its tile column when the centroid of its cells lies within
+its tile's x-span and at least 90% of its cells lie within that span widened
+by half a channel on each side. ``make targets`` checks both. In release 1.1
+the top was placed without regions, and in cluster run F14 the centroids of
+stations 0, 3, 4 and 7 lay outside their tiles' spans (runs/targets.rst).
 
 7 Power
 =======
