@@ -3,18 +3,18 @@ kmte_cluster,bench_active_end_ns,16868.9
 kmte_cluster,bench_active_start_ns,19.3
 kmte_cluster,bench_cycles,17869
 kmte_cluster,bench_macs_per_cycle,97.48
-kmte_cluster,cell_area_um2,4949.98
+kmte_cluster,cell_area_um2,5004.96
 kmte_cluster,core_area_um2,164486
 kmte_cluster,die_area_um2,165127
 kmte_cluster,excepted_endpoints,0
 kmte_cluster,exceptions,3
-kmte_cluster,hold_slack_ns,0.010494
+kmte_cluster,hold_slack_ns,0.010363
 kmte_cluster,period_ns,0.943
 kmte_cluster,power_mw,638.94
 kmte_cluster,setup_slack_ns,0
 kmte_cluster,synth_cells,21230
 kmte_cluster,timed_endpoints,46974
-kmte_cluster,wire_length_um,541860
+kmte_cluster,wire_length_um,526862
 kmte_tile,bench_active_end_ns,16868.9
 kmte_tile,bench_active_start_ns,19.3
 kmte_tile,bench_cycles,17869
