@@ -77,12 +77,13 @@ each of them (flow/kmte_cluster/pdn.tcl).
 2.3 Top logic
 -------------
 
-The top's cells are placed in the spine and the channels at a target density
-of 0.32, which spreads them over the spine (runs/cluster_congestion.rst).
-Synthesis flattens the top, so no unit has a region of its own and the
-stations are not held under their tiles. The paths between the stations and
-the tiles are held to the tile port budgets during layout instead (section
-5.3).
+The top's cells are placed in the spine by group. Synthesis keeps each
+station as a module of its own, and placement regions hold the two stations
+of each tile column under that column and the other top units at the west
+end, beside the network pins (doc/spec.rst section 6.4). The regions steer
+global placement only and are released after it. The paths between the
+stations and the tiles are held to the tile port budgets during layout
+(section 5.3).
 
 3 Pins
 ======

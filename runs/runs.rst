@@ -936,6 +936,86 @@ were made on the committed RTL.
      - 0
      - 4,934
      - 26,909
+   * - P1 to P12
+     - cluster
+     - release 1.2 RTL (gather chain, stations kept as modules) on run 33's views; region trials for the column groups and the port group to global routing (runs/spine_release_1_2.rst)
+     - -0.0 to -973 at placement
+     - 
+     - 
+     - 57 to 19,876 first, 52 to 414 last
+     - not run
+     - not taken
+     - not taken
+   * - R1
+     - cluster
+     - P10's floorplan, regions released after global placement, routed
+     - -0.0 (latch)
+     - 
+     - +10.1 before the ECO round
+     - 90
+     - 0 (sign-off routing)
+     - not taken
+     - 32,365
+   * - R2
+     - cluster
+     - R1 with hold repair at global routing only for ends that miss
+     - -0.0 (latch)
+     - 
+     - +6.2 before the ECO round
+     - 52
+     - not run
+     - not taken
+     - 27,257 at global routing
+   * - R3 to R8
+     - cluster
+     - R2 with the ingress port clock ahead of the mean (R3, R4, R8, not kept), no rail stacks across column group 0 (R4 to R8), column group 0 further west (R6); R8 failed sign-off hold and flat skew
+     - -0.0 (latch)
+     - 
+     - +1.0 to +8.4 before the ECO round
+     - 11 to 187
+     - not run
+     - not taken
+     - 28,630 to 29,349
+   * - R9, R10
+     - cluster
+     - R5 without the ingress port clock, at 7 and 8 threads (equal); drop 4.7% at sign-off
+     - -0.0 (latch)
+     - 
+     - +5.7 before the ECO round
+     - 12
+     - not run
+     - not taken
+     - 29,255
+   * - C1
+     - cluster
+     - R9 with every second rail stack, as in release 1.1 (equal to R2)
+     - -0.0 (latch)
+     - 
+     - +6.2 before the ECO round
+     - 52
+     - 0 (sign-off routing)
+     - not taken
+     - not taken
+   * - C2
+     - cluster
+     - R9 with a rail stack at every third strap across column group 0; two port buffers over the slew limit at sign-off
+     - -0.0 (latch)
+     - 
+     - +5.8 before the ECO round
+     - 26
+     - 0 (sign-off routing)
+     - 4,950
+     - 28,897
+   * - C3
+     - cluster
+     - C2 with the port buffers set beside their pins; the state of the release 1.2 build
+     - -0.0 (latch), 0 at sign-off
+     - 
+     - +7.8 before the ECO round, +10.4 at sign-off
+     - 86
+     - 0 (sign-off routing)
+     - 5,005
+     - 29,332
 
 3 Records
 =========
@@ -956,6 +1036,7 @@ Record                         Runs
 ``flat_timing.rst``            flat 1 to 13, flat timing, the tile port table and the rebudget
 ``cluster_congestion.rst``     L to X and F1 to F12, the spine's global-route overflow
 ``cluster_floorplan.rst``      Y1 to Y3, the stations held under their tiles
+``spine_release_1_2.rst``      P1 to P12, R1 to R10, C1 to C3, the spine along the data flow (release 1.2)
 ``hold_buffers.rst``           the hold buffers of runs X and F12 by path
 ``eco.rst``                    the ECO rounds of runs 28 to 33, M to X and F11
 ``handoff_sdc.rst``            the hand-off SDC resolved and read back on the release 1.0 build

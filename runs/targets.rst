@@ -402,3 +402,158 @@ of the edges run's out of the figures. The small random cases give many such
 sums (2,328 of 2,848 in ``random_1``), so they were not used for the figures.
 The probe runs in the simulator only, and the sign-off testbench under
 Verilator does not include it.
+
+5 Release 1.2 targets of the top
+================================
+
+Release 1.2 changes three targets of the cluster. The buffers that the flow
+adds after placement are limited to 4,000 in place of the 8,000 of section 1.
+The stations are judged on all their cells, because synthesis now keeps
+``kmte_station`` as a module and every cell of station N is named
+``g_station[N].u_station/`` followed by its path. The check already accepted
+``/`` as well as ``.`` after the prefix, so only its comment changed. A new
+check counts the nets that cross each boundary between the column groups in
+the spine. The changed and new figures are listed in the table below.
+
+======================== =========================================================== =============================
+Figure                   Counted                                                     Limit
+======================== =========================================================== =============================
+``added_buffers``        As in section 1                                             At most 4,000, cluster only
+``station_N_cells``      Standard cells named ``g_station[N].u_station``, all cells  At least 1, cluster only
+                         of the station when synthesis keeps it as a module
+``boundary_0_1_nets``    Signal and clock nets whose routed wire crosses the         Reported only
+                         boundary of columns 0 and 1 inside the spine
+``boundary_1_2_nets``    The same at the boundary of columns 1 and 2                 At most 800, cluster only
+``boundary_2_3_nets``    The same at the boundary of columns 2 and 3                 At most 800, cluster only
+======================== =========================================================== =============================
+
+A boundary is the vertical line through the centre of the channel between two
+tile columns, taken over both rows. The spine runs from the top edge of the
+south tiles to the bottom edge of the north tiles. The check walks the routed
+wire of every net that is not a supply net with ``odb::dbWireShapeItr`` on
+``6_final.odb``, and counts a net once at a boundary when one of its wire
+shapes inside the spine spans the line and is wider than it is high. Vias and
+north-south wires that lie on the line are left out, because they do not carry
+the net across it. A segment that ends on the line still counts, since its
+shape extends past its end point. The port group's region reaches 16 um into
+column 1, so its own nets cross the first boundary, and that count is
+reported only. A miss is a fault unless ``boundary_nets`` begins a row of
+signoff/pending. A database without routed signal wire, such as a placed
+database, is a fault.
+
+Both limits can be tightened from the environment with ``ADDED_BUFFER_LIMIT``
+and ``BOUNDARY_NET_LIMIT``, like the limits of section 3.
+
+5.1 Release 1.1's build
+-----------------------
+
+The targets were run on release 1.1's build (cluster run F14) with an empty
+file of open items, so that every miss is printed as a fault. The command is
+given below, where ``$rel11`` is the folder of that build and ``$scratch`` a
+folder outside the repository. The placed database and the logs came from the
+defaults, and each level took about a second.
+
+.. code-block:: sh
+
+   make targets TARGETS_DIR=$scratch/targets12 TARGETS_PENDING=/dev/null \
+     TARGETS_TILE_DATABASE=$rel11/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.odb \
+     TARGETS_CLUSTER_DATABASE=$rel11/kmte_cluster/orfs/results/asap7/kmte_cluster/base/6_final.odb
+
+The boundaries of run F14 lie at x = 143.96, 282.64 and 421.31 um, and its
+spine runs from y = 128.52 to 168.48 um. The crossing counts are given in the
+table below.
+
+========== ============ ====== ================ ========
+Boundary   Line x, um   Nets   Limit            Result
+========== ============ ====== ================ ========
+0 and 1    143.96       951    Reported only
+1 and 2    282.64       995    At most 800      Missed
+2 and 3    421.31       357    At most 800      Met
+========== ============ ====== ================ ========
+
+Run F14 was built from a flattened netlist, which keeps the station's name on
+its 651 scan flops and 7 clock gates only. The check counts every cell that
+carries the name, so on F14 it finds those 658 cells in each station, as the
+table below gives. The figures equal those of release 1.1's own run of the
+targets, where the misses stood as open items.
+
+======= ===== ================== ================= =========
+Station Cells Centroid (x, y) um Tile span x, um   In column
+======= ===== ================== ================= =========
+0       658   229.22, 132.85     10.37 to 138.89   24.8%
+1       658   261.38, 131.81     149.04 to 277.56  62.5%
+2       658   314.41, 140.74     287.71 to 416.23  69.1%
+3       658   339.01, 143.95     426.38 to 554.90  9.9%
+4       658   225.33, 153.96     10.37 to 138.89   24.2%
+5       658   266.21, 157.01     149.04 to 277.56  52.1%
+6       658   318.97, 157.29     287.71 to 416.23  67.5%
+7       658   339.07, 152.66     426.38 to 554.90  9.9%
+======= ===== ================== ================= =========
+
+The flow added 3,058 buffers to run F14 after placement (2,808 hold, 15
+``load_slew``, 233 ``rebuffer`` and 2 others), which meets the limit of 4,000.
+The buffer check was therefore run again with ``ADDED_BUFFER_LIMIT=3000`` in
+the environment, and with ``BOUNDARY_NET_LIMIT=300`` to see boundary 2 and 3
+fail as well. The run with the full limits printed the fault lines below. The
+overflow line comes from the unchanged check of section 1.
+
+.. code-block:: text
+
+   FAULT: g_station[0].u_station centroid at x = 229.22 um is outside u_tile_0 (10.37 to 138.89 um)
+   FAULT: g_station[0].u_station has 24.8% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[1].u_station has 62.5% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[2].u_station has 69.1% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[3].u_station centroid at x = 339.01 um is outside u_tile_3 (426.38 to 554.90 um)
+   FAULT: g_station[3].u_station has 9.9% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[4].u_station centroid at x = 225.33 um is outside u_tile_4 (10.37 to 138.89 um)
+   FAULT: g_station[4].u_station has 24.2% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[5].u_station has 52.1% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[6].u_station has 67.5% of its 658 cells in its column, under 90.0%
+   FAULT: g_station[7].u_station centroid at x = 339.07 um is outside u_tile_7 (426.38 to 554.90 um)
+   FAULT: g_station[7].u_station has 9.9% of its 658 cells in its column, under 90.0%
+   FAULT: 995 nets cross the boundary of columns 1 and 2 at x = 282.64 um, over 800
+   FAULT: global routing ends with 193 tracks of overflow, over 0
+   check_targets: 14 faults
+
+The run with the tightened limits added the lines below and ended with 16
+faults.
+
+.. code-block:: text
+
+   FAULT: 995 nets cross the boundary of columns 1 and 2 at x = 282.64 um, over 300
+   FAULT: 357 nets cross the boundary of columns 2 and 3 at x = 421.31 um, over 300
+   FAULT: 3058 buffers added after placement, over 3000
+
+With a file of open items that lists ``boundary_nets``, the boundary miss was
+printed as ``PENDING boundary_nets`` and the level passed. With the placed
+database of F14 given as its final one, the new check printed ``FAULT: no
+signal net of .../3_place.odb has routed wire``.
+
+The crossing count was compared at boundary 1 and 2 with a rough count of the
+nets whose pin centres lie on both sides of the line and whose box of pin
+centres overlaps the spine. The rough count gives 1,120 nets against 995. Two
+nets are counted only on the wire, because their routes detour across the
+line. Of the 127 counted only by their pins, 122 cross the line in the channel beside the
+spine, where top cells are also placed, and 5 have a pin centre less than
+0.2 um east of the line that the router reaches from the west. Leaving out the
+north-south shapes on the line changed no count of run F14.
+
+The ``/`` separator was tried on a copy of F14's final database, written by a
+short layout session in the scratch folder, in which the 5,264 station cells
+were renamed from ``g_station[N].u_station.`` to ``g_station[N].u_station/``.
+The check found the same 658 cells in each station and gave the same figures.
+A hierarchical netlist read into a layout session was seen to give names of
+this form.
+
+5.2 Release 1.2's layout
+------------------------
+
+On cluster run C2, the layout of release 1.2, every station's centroid lies
+within its tile's span and 97.9% to 99.8% of its cells lie within the span
+widened by half a channel. The boundaries of columns 1 and 2 and of columns 2
+and 3 are crossed by 666 and 625 nets (903 at the reported first boundary),
+the flow adds 2,914 buffers after placement (2,678 of them hold cells), and
+global routing ends 26 tracks over, which stands in signoff/pending
+(runs/spine_release_1_2.rst). Section 1 describes the station cells of the
+flattened netlist of release 1.1 and its limit of 8,000 added buffers, which
+this section replaces.
