@@ -170,21 +170,21 @@ reaches each tile pin that much earlier than the spine's registers.
 
 The latest clock arrival at the flop and memory clock pins, counted from the
 cluster ``clk`` pin, is given in the table below for the slow corner (flat
-timing of the release 1.1 run, cluster run F14 with tile run 33 in all eight
-instances, runs/release.rst).
+timing of the release 1.2 layout, cluster run C3 with tile run 33 in all eight
+instances, runs/release_1_2.rst).
 
 ==========  ======  ==============  ============
 Sinks       Count   Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ============
-Top flops    8,878  433.2           483.1
-Tile flops  67,720  438.5           466.4
-Memories        96  437.4           472.9
+Top flops    8,878  418.1           455.4
+Tile flops  67,720  413.9           458.2
+Memories        96  412.8           464.7
 ==========  ======  ==============  ============
 
-The latest arrival is 483.1 ps at SS and 321.4 ps at FF, against the limit of
-595 ps. The spread of the latest arrivals is 49.9 ps at SS and 38.6 ps at FF,
+The latest arrival is 464.7 ps at SS and 313.3 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 51.9 ps at SS and 41.7 ps at FF,
 against 100 ps. For the chip's clock tree the cluster ``clk`` pin is one sink,
-with 433.2 ps to 483.1 ps of latency behind it at SS.
+with 412.8 ps to 464.7 ps of latency behind it at SS.
 
 4.2 Tile insertion delay
 ------------------------

@@ -261,3 +261,42 @@ combinational, as the review's finding S1 asks. At placement the chain lies
 within the estimate and the select and take 5 ps over its upper end, with
 ideal clocks and estimated wires. Routed, the worst chain path starts at
 station 1, and the paths from station 7 meet setup by more.
+
+8 Sign-off before the release
+=============================
+
+Before the release run, the sign-off command ran on the candidate layouts
+with ``--only``, each into a folder of its own. On C2 every check but drc,
+the bench, coverage and mutants passed except three. The electrical check
+found two port buffers over the slew limit in the shift mode, which C3
+mends (section 4). The levels check found no run of the tile's own that had
+judged the tile's GDS in that build, and goals found no bench or size figure
+in a run without those checks, as expected of such a run. On C3 slack,
+electrical, clocks, drop and routing passed, with a drop of 1.26% on VDD and
+1.16% on VSS. The cluster's figures in runs/signoff.csv come from a
+``--record --only size,placement,routing,slack,power,exceptions`` run on C3.
+That run had no tile power, so its cluster power (6.39 mW, the top alone) was
+not taken, and the power row keeps 638.94 mW.
+
+9 Probes
+========
+
+The review row S2 (doc/design_review.rst section 3) rests on a probe of the
+RTL in a scratch copy outside the repository, which is not one of the
+project's checks. With ``u_issue.half_blocked`` forced to 0, so that
+SetOVNLayout and ExecuteStreaming of an output half no longer wait while a
+tile drains it, the locked runs ``backpressure``, ``workload``, ``layouts``
+and ``random_2`` still passed, and ``r8_two_layer`` failed at egress beat 9.
+The one locked run that withholds egress credits across a layer boundary
+that reuses a half (``backpressure``) therefore does not depend on the rule,
+because its Write of four output VNs fits in the tile's drain skid and the
+station's gather entries. The gap is listed for the next testbench change.
+
+10 Not checked
+==============
+
+The placement trials P1 to P12 were judged at global routing and not
+routed. No trial moved the column groups 1 to 3 from 16 to 84 um of their
+tile spans but P8. The ingress port clock trial (R3, R4, R8) was not tried
+with a lead below 20 ps. drc ran on the release layout only, in the release
+run.
