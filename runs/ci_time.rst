@@ -172,3 +172,7 @@ the start and 10.59 at the end).
 
 On commit 7809a26, the release 1.1 commit, it passed in 19 min 50.8 s beside
 the release run on 8 cores (load average 11.12 at the end).
+
+On commit 49588ff, the release 1.2 commit, it passed in 17 min 55.3 s in a
+fresh clone with HOME unset, beside the release run on 8 cores (load average
+1.17 at the start and 11.96 at the end).
