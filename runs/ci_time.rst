@@ -15,7 +15,7 @@ at both levels (``function-tile`` and ``function-cluster``), the tile through
 global placement with its design, equivalence and floorplan checks
 (``ci-flow``) and the command's early check of both placed levels
 (``early``). Both runs below were ``bash .ci/run`` in a fresh clone, with an
-empty HOME and the build folder on ``/var/cache``. The start and end of every
+empty HOME and the clone's ``build/`` folder on the machine's local disk. The start and end of every
 make target were taken from a timing shell that was given to make in the
 measured clone alone, and the load was read from ``/proc/loadavg`` every 2
 seconds. The machine was shared with other runs throughout, and each run was

@@ -50,7 +50,7 @@ these settings:
 
 .. code-block:: text
 
-   release=/var/cache/kmte/rel_build
+   release=<release 1.0 checkout>/build
    settings="HANDOFF_DIR=<output folder>
      HANDOFF_TILE_DIR=$release/kmte_tile/orfs/results/asap7/kmte_tile/base
      HANDOFF_CLUSTER_DIR=$release/kmte_cluster/orfs/results/asap7/kmte_cluster/base

@@ -21,13 +21,14 @@ with its extracted wires and the functional layout constraints
 (``kmte_cluster.flow.sdc``), once at each corner, on the tile views of that
 corner.
 
-The figures below come from the release build, read with:
+The figures below come from the release build, read with the command below,
+where ``$release`` is the ``build/`` folder of the release 1.0 checkout.
 
 .. code-block:: text
 
    make -j 4 hold-classes HOLD_EXPECTED=9703 \
-     HOLD_RESULTS=/var/cache/kmte/rel_build/kmte_cluster/orfs/results/asap7/kmte_cluster/base \
-     HOLD_TILE_VIEWS=/var/cache/kmte/rel_build/kmte_tile/abstract \
+     HOLD_RESULTS=$release/kmte_cluster/orfs/results/asap7/kmte_cluster/base \
+     HOLD_TILE_VIEWS=$release/kmte_tile/abstract \
      HOLD_DIR=<output folder>
 
 It writes ``fast.txt`` and ``slow.txt`` (tables and example paths) and

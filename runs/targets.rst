@@ -199,7 +199,7 @@ the repository. The run took under two seconds.
 
 .. code-block:: sh
 
-   rel=/var/cache/kmte/rel_build
+   rel=<release 1.0 checkout>/build
    make targets TARGETS_DIR=$scratch/targets \
      TARGETS_TILE_DATABASE=$rel/kmte_tile/orfs/results/asap7/kmte_tile/base/6_final.odb \
      TARGETS_CLUSTER_DATABASE=$rel/kmte_cluster/orfs/results/asap7/kmte_cluster/base/6_final.odb
