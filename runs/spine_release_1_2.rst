@@ -262,6 +262,13 @@ within the estimate and the select and take 5 ps over its upper end, with
 ideal clocks and estimated wires. Routed, the worst chain path starts at
 station 1, and the paths from station 7 meet setup by more.
 
+The report fails where a group finds no path. With ``out_data`` misspelt in
+a copy of scripts/spine_groups.tcl, given as ``SPINE_GROUPS``, both stages
+stopped with ``PATHS-ERROR: gather chain: to pattern u_egress.out_dat[*]*/D
+matches no pin`` and make exited with status 2, on run F14's build and on
+the new one. A placed database given as unplaced, a missing final database
+and end patterns without a constrained path stopped it as well.
+
 8 Sign-off before the release
 =============================
 
