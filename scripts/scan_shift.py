@@ -156,7 +156,8 @@ def cell_kind(master):
         return "lockup"
     if re.match(r"(BUF|HB\d)", master):
         return "buffer"
-    if master.startswith("INV"):
+    # Placement repair can put a pair of clock inverters on a link
+    if master.startswith(("INV", "CKINV")):
         return "inverter"
     if master == "kmte_tile":
         return "tile"
