@@ -1043,6 +1043,7 @@ Record                         Runs
 ``checkout_signoff.rst``       make signoff from a clean checkout of cfd4c3a (runs 33 and W)
 ``release.rst``                release 1.0, make signoff --release from a clean checkout of 0b7d49c (runs 33, X, flat 13)
 ``release_1_1.rst``            release 1.1, make signoff --release from a clean checkout of 7809a26 (runs 33, F14)
+``release_1_2.rst``            release 1.2, make signoff --release from a clean checkout of 49588ff (runs 33, C3)
 ``worst_paths.rst``            the worst paths of runs 33 and X
 ``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench

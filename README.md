@@ -10,29 +10,38 @@ broadcasts descriptors and moves data between the tiles and a 256-bit
 network port. The specification is in [doc/spec.rst](doc/spec.rst) and the
 ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 
-![Routed cluster](doc/pictures/kmte_cluster.png)
+![Routed cluster, release 1.2: the stations (green) under their tile columns and the gather chain (hatched) along the spine](doc/pictures/kmte_cluster.png)
 
-**Status: released as 1.1.** One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 7809a26, with an empty build folder, built both
+**Status: released as 1.2.** One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit 49588ff, with an empty build folder, built both
 levels to GDS (tile run 33 again, byte for byte in its routed database, and
-cluster run F14) and gave **SIGNOFF PASS** at both with the release bars:
-kmte_tile with 29 checks and kmte_cluster with 31 checks, drc
-included. The own checks passed in the same run: flat timing of both levels
-with extracted parasitics meets in all eight tile contexts, at both corners
-and in both modes, with every tile port group within its budget
-(runs/release_1_1.rst). Release 1.1 re-implements the top on the released tile:
-the flow adds 3,058 buffers after placement where release 1.0 added 16,035,
-and the top holds 26,909 placed cells against 38,956. Two targets of the
-release stay open in signoff/pending and are listed at the end: the stations
-are not under their tile columns, and global routing ends with overflow.
+cluster run C3) and gave **SIGNOFF PASS** at both with the release bars:
+kmte_tile with 29 checks and kmte_cluster with 31 checks, drc included
+(runs/release_1_2.rst). Four of the five own checks passed in the same run,
+among them flat timing of both levels with extracted parasitics in all eight
+tile contexts, at both corners and in both modes, with every tile port group
+within its budget. The scan flush failed there on the script that traces the
+expected chain, not on the flush, and passed on the same build once commit
+ad25f33 had taught the tracer the clock inverters that placement put on one
+link. Release 1.2 rebuilds the top around its data flow: a 256-bit gather
+chain through the stations replaces the OR of their eight outputs, synthesis
+keeps each station as a module, and placement holds the two stations of each
+tile column under that column and the other top units at the west end. Every
+station now lies under its tile column, at most 668 nets cross a column
+boundary east of the port group (995 in release 1.1), and the flow adds 3,107
+buffers after placement. One target stays open in signoff/pending and is
+listed at the end: global routing still ends with overflow.
 
-Each release is named by its commit: release 1.0 is commit 0b7d49c and
-release 1.1 commit 7809a26, and later commits change only records and
-documents. A tag exists only where a clone of main shows one, and a clone of
-main holds none.
+Each release is named by its commit: release 1.0 is commit 0b7d49c, release
+1.1 commit 7809a26 and release 1.2 commit 49588ff, each buildable from its
+own checkout, and later commits change only records and documents. A tag
+exists only where a clone of main shows one, and a clone of main holds none.
 
 The RTL is frozen at commit 9315e86. From there on an RTL change needs a
-reason from a report, a review or a failing test, recorded in runs/. The tile
+reason from a report, a review or a failing test, recorded in runs/. The one
+change since, the gather chain of release 1.2, answers the overflow of the
+floorplans that held the stations under their tiles
+(runs/spine_release_1_2.rst). The tile
 is sized for 54% utilization from its placed area: 5,824 um2 of standard
 cells and 2,528 um2 of memories in a 124.2 um square core inside a 128.52 um
 tile, and the cluster die is 555.984 um by 297.0 um.
@@ -40,8 +49,9 @@ tile, and the cluster die is 555.984 um by 297.0 um.
 ## Targets and results
 
 The table below gives each target of the specification against the result of
-the release run of 1.1 (commit 7809a26: tile run 33, cluster run F14 and its
-flat timing, runs/release_1_1.rst) and the check that measured it. Figures that
+the release run of 1.2 (commit 49588ff: tile run 33, cluster run C3 and its
+flat timing, runs/release_1_2.rst) and the check that measured it. The
+figures of release 1.1 stand beside them in runs/release_1_2.rst. Figures that
 rest on the memories' abstract or typical-only views are estimates.
 
 | Target | Limit | Measured | Check |
@@ -50,26 +60,28 @@ rest on the memories' abstract or typical-only views are estimates.
 | Tile outline | 16,300 to 16,800 um2 (54% utilization) | 16,517 um2, 54.1% of cells and memories over the core | tile sign-off, `make targets` |
 | Cluster die | at most 168,000 um2 | 165,127 um2 | cluster sign-off |
 | Tile cells after synthesis | 25,000 planned, 50,000 ceiling | 31,374 | tile sign-off |
-| Top cells after synthesis | 14,000 planned, 28,000 ceiling | 17,994 | cluster sign-off |
+| Top cells after synthesis | 14,000 planned, 28,000 ceiling | 21,230 (17,994 in release 1.1; the gather chain's cells and the kept stations) | cluster sign-off |
 | Tile setup and hold, routed and extracted | no negative slack | setup +22.2 ps, hold +15.6 ps | tile sign-off |
-| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows), hold +7.7 ps | cluster sign-off |
-| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +29.4 ps (SS) and +6.0 ps (FF), both modes | own check of the release run, `make flat-timing` |
-| Insertion delay to every flop and macro | at most 595 ps | 483.1 ps | flat timing of the release run |
-| Skew across the cluster | at most 100 ps | 49.9 ps spread of all clock arrivals | flat timing of the release run |
-| Tile port budgets in every context | the one rebudgeted set holds | every group, least setup margin +59.6 ps (scan_in in func, u_tile_7), least hold margin +29.2 ps | flat timing of the release run |
-| Routing | no router markers, no global-route overflow | 0 markers at both levels; 193 tracks over the adjusted capacity after the cluster's last congestion round, within the reserve (open) | both sign-off runs, `make targets`, runs/cluster_congestion.rst |
+| Cluster setup and hold, on the tile views | no negative slack | setup 0 ps (a lockup latch borrows), hold +10.4 ps | cluster sign-off |
+| Flat timing, both levels extracted, all eight tiles | no negative slack | setup 0 ps, hold +29.2 ps (SS) and +11.6 ps (FF), both modes | own check of the release run, `make flat-timing` |
+| Insertion delay to every flop and macro | at most 595 ps | 464.7 ps | flat timing of the release run |
+| Skew across the cluster | at most 100 ps | 51.9 ps spread of all clock arrivals | flat timing of the release run |
+| Tile port budgets in every context | the one rebudgeted set holds | every group, least setup margin +24.9 ps (scan_in in shift, u_tile_0), least hold margin +23.6 ps (scan_out at FF) | flat timing of the release run |
+| Routing | no router markers, no global-route overflow | 0 markers at both levels; 86 tracks over the adjusted capacity after the cluster's last congestion round (193 in release 1.1), within the reserve (open) | both sign-off runs, `make targets`, runs/spine_release_1_2.rst |
 | Descriptor start | at most 4 cycles after issue | 3 cycles, all tiles on one cycle | `make latency` |
 | Row sums to bank | at most 6 cycles | 3 to 6 cycles | `make latency` |
 | Top channels | at most 12 um | 10.15 um | `make targets` |
-| SLVT cells | at most 28% per level | tile 7.9%, top 12.5% | `make targets` |
+| SLVT cells | at most 28% per level | tile 7.9%, top 14.4% | `make targets` |
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | both sign-off runs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.18% top (VSS; VDD 1.01%) top, estimates | both sign-off runs |
-| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.5 mW cluster of which 6.4 mW in the top (638.9 and 6.8 mW in release 1.0), estimates | both sign-off runs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.64% top (VSS; VDD 1.56%), estimates | both sign-off runs |
+| Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.5 mW cluster of which 6.4 mW in the top, as in release 1.1, estimates | both sign-off runs |
 | Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone, cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
-| Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists | `make scan-shift` |
-| Stations under their tile columns | centroid in the tile's x-span, 90% of cells in the span and half a channel | centroids of stations 0, 3, 4 and 7 outside, 9.9% to 69.1% of registers in column (open) | `make targets`, runs/cluster_floorplan.rst |
-| Buffers the flow adds to the top after placement | at most 8,000 | 3,058 (2,808 hold), 26,909 placed cells | `make targets`, runs/hold_buffers.rst |
-| Flow slack before the cluster's ECO round | no negative figure | setup 0 ps (printed -0.0; the lockup latches borrow to exactly 0), hold +9.8 ps | `make targets`, runs/eco.rst |
+| Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists (the check run again on the release build with the tracer of ad25f33) | `make scan-shift` |
+| Stations under their tile columns | centroid in the tile's x-span, 90% of cells in the span and half a channel | every centroid in its span, 97.9% to 99.8% of each station's cells | `make targets`, runs/spine_release_1_2.rst |
+| Nets across a column boundary in the spine | at most 800 east of the port group | 668 and 625 (887 at the first boundary, reported only; 995 at most in release 1.1) | `make targets`, runs/spine_release_1_2.rst |
+| Spine paths at SS | positive setup slack at placement and sign-off | gather chain +96.6 ps placed, +155.2 ps routed (787.8 ps used against the 800 to 850 ps estimate); select and take, descriptor and load buses +88.4 ps or more | `make paths`, runs/spine_release_1_2.rst |
+| Buffers the flow adds to the top after placement | at most 4,000 | 3,107 (2,968 hold), 29,332 placed cells | `make targets`, `make hold-classes`, runs/spine_release_1_2.rst |
+| Flow slack before the cluster's ECO round | no negative figure | setup 0 ps (printed -0.0; the lockup latches borrow to exactly 0), hold +7.8 ps | `make targets`, runs/eco.rst |
 
 ## Use
 
@@ -86,10 +98,10 @@ simulation and equivalence, with their versions, are listed in
 | `make own-checks` | The own checks alone: `scan-shift`, `reset-four-state`, `flat-timing`, `targets`, `latency` |
 | `make tile-final`, `make cluster-final` | One level through clock tree, routing, the ECO round and GDS (`-cts`, `-grt`, `-route`, `-eco` on the way) |
 | `make handoff` | The hand-off views of both routed levels in build/handoff (GDS, LEF, Liberty, netlists, SPEF, SDC resolved for each corner, manifest), each SDC read back in a plain timing session |
-| `make paths` | The worst setup and hold paths of both routed levels in build/paths |
+| `make paths` | The worst setup and hold paths of both routed levels, and the worst setup path of each spine group (gather chain, select and take, descriptor and load buses) placed and routed, in build/paths |
 | `make tile-abstract` | The tile's LEF and timing views for the slow, fast and typical corners |
 | `make flat-timing` | Flat timing of both routed levels and the tile port table |
-| `make targets` | Utilization, channel width and SLVT share of both routed levels; the cluster's stations, route overflow, slack before the ECO round and added buffers |
+| `make targets` | Utilization, channel width and SLVT share of both routed levels; the cluster's stations, nets across each column boundary, route overflow, slack before the ECO round and added buffers |
 | `make hold-classes` | Every hold buffer of the routed cluster classed by the path it serves, in build/hold |
 | `make latency` | Descriptor start and row-to-bank latency, measured in simulation |
 | `make scan-shift` | A flush of every scan chain of both routed levels |
@@ -107,8 +119,8 @@ lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
 early`, as two parallel jobs of six threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
-it took 18 min 0 s on this 15-core machine alone and 17 min 49 s beside the
-release run (runs/ci_time.rst).
+it took 18 min 0 s on this 15-core machine alone and 17 min 55 s beside the
+release run of 1.2 (runs/ci_time.rst).
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
@@ -139,11 +151,11 @@ design, so there is no eco/ folder of patches.
 | Constraints by mode | constraints/kmte_tile.sdc, constraints/kmte_tile.shift.sdc, constraints/kmte_cluster.sdc, constraints/kmte_cluster.shift.sdc; resolved for each corner by `make handoff` |
 | Synthesis | tools/synth.tcl |
 | Scan | flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl, flow/kmte_cluster/scan_stitch.tcl, flow/kmte_cluster/scan_leaves.tcl |
-| Floorplan | flow/common/geometry.mk, flow/\*/config.mk, flow/\*/pins.tcl, flow/\*/macros.tcl |
+| Floorplan | flow/common/geometry.mk, flow/\*/config.mk, flow/\*/pins.tcl, flow/\*/macros.tcl, flow/kmte_cluster/column_groups.tcl |
 | Power grid | flow/\*/pdn.tcl, flow/kmte_tile/pin_segments.tcl, flow/kmte_cluster/spine_stacks.tcl |
-| Placement | flow/\*/config.mk, flow/common/place_repair.tcl |
+| Placement | flow/\*/config.mk, flow/common/place_repair.tcl, flow/kmte_cluster/post_global_place.tcl |
 | Clock tree | flow/common/pre_cts.tcl, flow/kmte_cluster/pre_cts.tcl, flow/common/post_cts.tcl, flow/kmte_cluster/scan_en.tcl |
-| Routing | flow/\*/config.mk, flow/kmte_cluster/final_rc.tcl |
+| Routing | flow/\*/config.mk, flow/kmte_cluster/pre_global_route.tcl, flow/kmte_cluster/final_rc.tcl |
 | ECO | flow/common/eco.tcl (`make tile-eco`, `make cluster-eco`) |
 | Sign-off | signoff/ |
 | Documents | doc/spec.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst |
@@ -152,33 +164,33 @@ design, so there is no eco/ folder of patches.
 
 ## Open items
 
-Two targets of release 1.1 stand in signoff/pending, each after at least
-three attempts, with the figures of cluster run F14.
+One target of release 1.2 stands in signoff/pending, after more than three
+attempts, with the figures of cluster run C3.
 
-- **Stations** are not under their tile columns. Three floorplans that held
-  each station in the spine under its tile overflowed global routing by
-  10,101 to about 47,500 tracks, because the 256-bit load and gather buses
-  and the descriptor bus then run the length of the spine
-  (runs/cluster_floorplan.rst). The stations stay where the placer puts them,
-  between their tiles and the west units, and the flow holds the
-  station-to-tile paths to the tile budgets. Meeting the target needs the
-  gather bus chained column by column, an RTL change that no failing test
-  asks for.
-- **Global routing** of the cluster ends 193 tracks over the adjusted
-  capacity after its last congestion round (167 after the first route), all
-  within the unchanged reserve, and detailed routing clears it with no marker.
-  Sparser rail stacks, more congestion rounds, lower densities, blockages and
-  scan chains ordered by clock leaf took the first route to between 38 and 315
-  tracks, and the hold repair at global routing, which pads endpoints that
-  meet its margin, adds the rest (runs/cluster_congestion.rst).
+- **Global routing** of the cluster ends 86 tracks over the adjusted
+  capacity after its last congestion round (105 after the first route),
+  within the unchanged reserve, where the spine's buses leave the port group
+  across column group 0, and detailed routing clears it with no marker. The
+  column groups, hold repair at global routing only for ends that miss and
+  sparser rail stacks there took the routed runs of the new spine to
+  between 11 and 187 tracks, and small changes of placement move the figure
+  across that range. The run that ended at 11 had no rail stacks across
+  column group 0 and broke the drop limit (runs/spine_release_1_2.rst).
 
-The items below stay open beside them.
+The items below stay open beside it.
 
-- **Hold padding and in_data.** Of the top's 2,808 hold buffers, 1,321 sit
-  on tile-to-station paths that the repair at global routing padded although
-  they met the margin, and 672 on `in_data` into the ingress unit, whose
-  registers are clocked later than the mean arrival that the port delay
-  counts from (runs/hold_buffers.rst). Neither cause was removed.
+- **Hold padding and in_data.** Of the top's 2,968 hold buffers, 2,418 sit
+  on tile-to-station paths, which with the stations beside their tiles meet
+  hold without them by less than the 10 ps margin, and 370 on `in_data` into
+  the ingress unit, whose registers are clocked later than the reference
+  register that the port delay counts from. A tree that clocked them ahead
+  of the mean cut that class to 198, but broke sign-off hold at `in_data`, the
+  port skew limit and the flat skew limit, and was not kept
+  (runs/spine_release_1_2.rst).
+- **Egress credits across a reused half.** The locked testbench has no run
+  that withholds egress credits while undrained sums of an output half that
+  the next layer reuses are still in the banks. The gap is listed in
+  doc/design_review.rst (section 3, S2) for the next testbench change.
 - **Tile mutants.** By the cluster testbench alone the tile draw catches 26
   of 30, exactly the release bar; the four survivors cannot be seen at the
   cluster ports (runs/tile_mutants.rst).
