@@ -176,3 +176,6 @@ the release run on 8 cores (load average 11.12 at the end).
 On commit 49588ff, the release 1.2 commit, it passed in 17 min 55.3 s in a
 fresh clone with HOME unset, beside the release run on 8 cores (load average
 1.17 at the start and 11.96 at the end).
+
+On commit 20a9cc2, the release record on top of it, it passed in 15 min 15.1
+s on an otherwise idle machine (load average 0.55 at the start).
