@@ -59,11 +59,11 @@
       "+test=r1_issue",
       "+test=r2_bank",
       "+test=r3_swap",
-      "+test=edges +cases=r6_collision:r7_multirow:edges:sparse_fill",
+      "+test=edges +cases=r6_collision:r7_multirow:edges:sparse_fill:s5_overlap",
       "+test=r8_two_layer",
       "+test=illegal",
       "+test=reset",
-      "+test=backpressure",
+      "+test=backpressure +cases=random_1:sp2_credits",
       "+test=random_2",
       "+test=swap_reset"
     ]

@@ -468,21 +468,23 @@ def drain_end(start, beats, streams):
     return time + left / DRAIN_RATE[0]
 
 
-def estimate(sizes, beats):
+def estimate(sizes, beats, every_load=False):
     # The drains depend on the streams that follow them, so the run is
     # timed again with the streams of the pass before until it settles.
+    # With every_load an Execute waits for all earlier loads, as it did
+    # before the fix of review finding S5.
     items = program_items(beats)
     streams = []
     result = None
     for _ in range(6):
-        result = timed(sizes, items, streams)
+        result = timed(sizes, items, streams, every_load)
         if result["streams"] == streams:
             break
         streams = result["streams"]
     return result
 
 
-def timed(sizes, items, known_streams):
+def timed(sizes, items, known_streams, every_load=False):
     r = sizes.rows
     w_layout = km.Layout("W", 0, 1, 1, 1)
     i_layout = km.Layout("I", 0, 1, 1, 1)
@@ -543,9 +545,13 @@ def timed(sizes, items, known_streams):
                         issue = max(issue, drain_flag[fields["half"]] + HAND_OFF - ISSUE_TO_START)
                     if op == km.OP_STREAM:
                         issue = max(issue, load_done.get((km.TARGET_STREAM, fields["bank"]), never))
+                        if every_load:
+                            issue = max([issue] + list(load_done.values()))
                 elif op == km.OP_MAP:
                     issue = max(issue, guard[2], map_flag + HAND_OFF - ISSUE_TO_START,
                                 load_done.get((km.TARGET_STAT, fields["bank"]), never))
+                    if every_load:
+                        issue = max([issue] + list(load_done.values()))
                 elif op == km.OP_WRITE:
                     issue = max(issue, guard[1], drain_flag[0] + HAND_OFF - ISSUE_TO_START,
                                 drain_flag[1] + HAND_OFF - ISSUE_TO_START)

@@ -29,6 +29,7 @@ module kmte_tb;
   localparam int  READY_PERCENT  = 40;
   localparam int  GRANT_DELAY    = 24;
   localparam int  GRANT_SLOTS    = 32;
+  localparam int  CREDIT_IDLE    = 200;
   localparam real MIN_THROUGHPUT = 88.0;
 
   // ==========================================================================
@@ -117,6 +118,13 @@ module kmte_tb;
   longint expect_macs      = -1;
   longint expect_rows      = -1;
 
+  // Egress credit window of a case, -1 for none
+  longint case_hold_at     = -1;
+  longint case_hold_cycles = 0;
+
+  // Most cycles from the first ingress beat to the last beat of a case, -1 for none
+  longint case_cycle_limit = -1;
+
   // ==========================================================================
   // Program handshake, written by the main sequence only
   // ==========================================================================
@@ -126,6 +134,12 @@ module kmte_tb;
   bit in_enable    = 1'b0;
   bit loop_program = 1'b0;
   int out_expected = 0;
+
+  // From the cycle in which beat credit_hold_at of the program has been
+  // received, the router grants no egress credit for credit_hold_cycles
+  // cycles, or until the next program when that is 0
+  int credit_hold_at     = -1;
+  int credit_hold_cycles = 0;
 
   // ==========================================================================
   // Router state, written by the router processes only
@@ -151,6 +165,8 @@ module kmte_tb;
   int     grant_due [GRANT_SLOTS] = '{default: 0};
   bit     egress_primed      = 1'b0;
   longint last_out_cycle     = -1;
+  longint hold_start_cycle   = -1;
+  bit     credit_holding     = 1'b0;
   logic [31:0] out_random    = 32'h1;
 
   logic [31:0] control_random = 32'h1;
@@ -326,16 +342,20 @@ module kmte_tb;
     int pending;
     int slot;
     int delay;
+    longint hold_start;
+    bit holding;
     logic [256:0] care;
 
     count       = out_count;
     outstanding = out_outstanding;
     pending     = grant_pending;
+    hold_start  = hold_start_cycle;
     slot        = int'(cycle % longint'(GRANT_SLOTS));
 
     // new program
     if (out_program != program_id) begin
       count = 0;
+      hold_start = -1;
       out_program <= program_id;
     end
 
@@ -370,6 +390,13 @@ module kmte_tb;
       end
     end
 
+    // credit window
+    if (credit_hold_at >= 0 && hold_start < 0 && count >= credit_hold_at) begin
+      hold_start = cycle;
+    end
+    holding = (hold_start >= 0)
+              && (credit_hold_cycles == 0 || cycle < hold_start + longint'(credit_hold_cycles));
+
     // credit grants
     out_credit <= 1'b0;
     if (in_ready !== 1'b1) begin
@@ -395,7 +422,7 @@ module kmte_tb;
       end
       pending = pending + grant_due[slot];
       grant_due[slot] = 0;
-      if (pending > 0) begin
+      if (pending > 0 && !holding) begin
         out_credit <= 1'b1;
         pending = pending - 1;
       end
@@ -409,9 +436,11 @@ module kmte_tb;
       out_ready <= 1'b1;
     end
 
-    out_count       <= count;
-    out_outstanding <= outstanding;
-    grant_pending   <= pending;
+    out_count        <= count;
+    out_outstanding  <= outstanding;
+    grant_pending    <= pending;
+    hold_start_cycle <= hold_start;
+    credit_holding   <= holding;
   end
 
   // ==========================================================================
@@ -432,6 +461,19 @@ module kmte_tb;
                in_credits, out_outstanding, out_valid, status_idle, status_code);
       fail($sformatf("watchdog, no beat in either direction for %0d cycles, ingress %0d of %0d, egress %0d of %0d",
                      STALL_TIMEOUT, in_sent, in_total, out_count, out_expected));
+    end
+  end
+
+  // While the router withholds credits, a cluster that owes results must
+  // spend every credit it holds. A credit lost after reset shows only here,
+  // since otherwise the router grants one for every beat it receives.
+  always @(posedge clk) begin
+    longint quiet_since;
+    quiet_since = (last_out_cycle > hold_start_cycle) ? last_out_cycle : hold_start_cycle;
+    if (check_on && rst_n && ready_seen && credit_holding && out_outstanding > 0
+        && (loop_program || out_count < out_expected) && cycle - quiet_since > longint'(CREDIT_IDLE)) begin
+      fail($sformatf("cluster left %0d egress credits unused for %0d cycles with results owed",
+                     out_outstanding, CREDIT_IDLE));
     end
   end
 
@@ -533,12 +575,15 @@ module kmte_tb;
       fields = $sscanf(line, "%s %d", key, value);
       if (fields == 2) begin
         case (key)
-          "beats_in":     expect_beats_in  = value;
-          "beats_out":    expect_beats_out = value;
-          "status_error": expect_error     = value;
-          "status_code":  expect_code      = value;
-          "macs":         expect_macs      = value;
-          "rows":         expect_rows      = value;
+          "beats_in":           expect_beats_in  = value;
+          "beats_out":          expect_beats_out = value;
+          "status_error":       expect_error     = value;
+          "status_code":        expect_code      = value;
+          "macs":               expect_macs      = value;
+          "rows":               expect_rows      = value;
+          "credit_hold_at":     case_hold_at     = value;
+          "credit_hold_cycles": case_hold_cycles = value;
+          "cycle_limit":        case_cycle_limit = value;
           default: ;
         endcase
       end
@@ -646,6 +691,9 @@ module kmte_tb;
     expect_code      = -1;
     expect_macs      = -1;
     expect_rows      = -1;
+    case_hold_at     = -1;
+    case_hold_cycles = 0;
+    case_cycle_limit = -1;
     owed_known       = 1'b0;
 
     read_expect({folder, "expect.txt"});
@@ -691,15 +739,18 @@ module kmte_tb;
   endtask
 
   task automatic start_program(input bit loop, input bit enable);
-    in_total     = ingress_lines;
-    out_expected = egress_lines;
-    loop_program = loop;
-    in_enable    = enable;
-    program_id   = program_id + 1;
+    in_total           = ingress_lines;
+    out_expected       = egress_lines;
+    loop_program       = loop;
+    in_enable          = enable;
+    credit_hold_at     = int'(case_hold_at);
+    credit_hold_cycles = int'(case_hold_cycles);
+    program_id         = program_id + 1;
   endtask
 
   task automatic finish_program();
-    int waited;
+    int     waited;
+    longint span;
 
     while (in_sent < in_total || out_count < out_expected) begin
       @(negedge clk);
@@ -732,6 +783,16 @@ module kmte_tb;
     end
     if (in_credits != IN_DEPTH) begin
       fail($sformatf("router holds %0d ingress credits at the end, expected %0d", in_credits, IN_DEPTH));
+    end
+
+    // cycle limit
+    if (case_cycle_limit >= 0) begin
+      span = ((last_out_cycle > last_in_cycle) ? last_out_cycle : last_in_cycle) - first_in_cycle + 1;
+      $display("case %s took %0d cycles, limit %0d", case_name, span, case_cycle_limit);
+      if (span > case_cycle_limit) begin
+        fail($sformatf("case %s took %0d cycles from its first ingress to its last beat, over its limit of %0d",
+                       case_name, span, case_cycle_limit));
+      end
     end
   endtask
 
@@ -1069,6 +1130,135 @@ module kmte_tb;
   endtask
 
   // ==========================================================================
+  // Reset with the drain stalled and with a load in flight
+  // ==========================================================================
+
+  localparam int    STALL_ROUNDS  = 4;
+  localparam string STALL_CASE    = "sp2_credits";
+  localparam int    STALL_SETTLE  = 64;
+  localparam int    LOAD_ROUNDS   = 8;
+  localparam int    LOAD_OFFSETS  = 24;
+  localparam int    ROUND_TIMEOUT = 2000;
+  localparam string LOAD_CASES [2] = '{"small", "sparse_fill"};
+
+  int load_beats [MAX_BEATS];
+  int load_count = 0;
+
+  // Beats of load packets after their header
+  task automatic mark_loads();
+    bit header;
+    bit load;
+
+    header     = 1'b1;
+    load       = 1'b0;
+    load_count = 0;
+    for (int i = 0; i < ingress_lines; i++) begin
+      if (header) begin
+        load = (ingress_beats[i][255:248] == PKT_LOAD);
+      end
+      if (load && !header) begin
+        load_beats[load_count] = i;
+        load_count = load_count + 1;
+      end
+      header = ingress_beats[i][256];
+    end
+    if (load_count == 0) begin
+      fail($sformatf("case %s has no load to reset against", case_name));
+    end
+  endtask
+
+  // The case is read only once the router has stopped sending, since it
+  // replaces the beats of the program that runs
+  task automatic restart(input string next_case, input bit loop, input bit withhold);
+    set_reset(1'b0);
+    repeat (2 + control_draw(4)) begin
+      @(negedge clk);
+    end
+    if (next_case != "") begin
+      case_name = next_case;
+      load_case();
+      mark_loads();
+    end
+    start_program(loop, 1'b1);
+    if (withhold) begin
+      credit_hold_at     = 1;
+      credit_hold_cycles = 0;
+    end
+    set_reset(1'b1);
+    wait_ready();
+
+    while (first_launch_cycle < 0) begin
+      @(negedge clk);
+    end
+    if (first_launch_cycle != first_credit_cycle) begin
+      fail("first beat after reset not sent with the first credit");
+    end
+  endtask
+
+  // The router grants its first egress credits after each reset and then
+  // withholds every credit. The cluster spends them, and the first Write of
+  // the case stops with most of its sums still in the banks. The issue unit
+  // holds the next output layout, the packet buffer fills, and the reset
+  // comes with no credit on either side.
+  task automatic stall_rounds();
+    int waited;
+
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      restart((round == 0) ? STALL_CASE : "", 1'b1, 1'b1);
+
+      waited = 0;
+      while (!(in_credits == 0 && out_outstanding == 0 && out_count > 0
+               && cycle - last_out_cycle > longint'(STALL_SETTLE))) begin
+        @(negedge clk);
+        waited = waited + 1;
+        if (waited > ROUND_TIMEOUT) begin
+          fail($sformatf("stall %0d, ingress credits %0d and egress credits %0d after %0d cycles",
+                         round, in_credits, out_outstanding, waited));
+        end
+      end
+      repeat (control_draw(16)) begin
+        @(negedge clk);
+      end
+      $display("reset with the egress stalled at cycle %0d after %0d egress and %0d ingress beats",
+               cycle, out_count, in_sent);
+    end
+
+    restart("", 1'b0, 1'b0);
+    finish_program();
+  endtask
+
+  // Each reset comes up to LOAD_OFFSETS cycles after the ingress port took
+  // a beat of a load, and the other case follows, so that load words left
+  // over from before the reset would corrupt its results.
+  task automatic load_rounds();
+    int waited;
+    int offset;
+    int beat;
+
+    restart(LOAD_CASES[0], 1'b1, 1'b0);
+
+    for (int round = 0; round < LOAD_ROUNDS; round++) begin
+      beat   = load_beats[control_draw(load_count)];
+      offset = control_draw(LOAD_OFFSETS);
+      waited = 0;
+      while (!(last_in_cycle == cycle - 1 && (in_sent - 1) % in_total == beat)) begin
+        @(negedge clk);
+        waited = waited + 1;
+        if (waited > ROUND_TIMEOUT) begin
+          fail($sformatf("load %0d, ingress beat %0d not taken in %0d cycles", round, beat, waited));
+        end
+      end
+      repeat (offset) begin
+        @(negedge clk);
+      end
+      $display("reset %0d cycles after load beat %0d of case %s, at cycle %0d", offset, beat, case_name, cycle);
+      restart(LOAD_CASES[(round + 1) % 2], round < LOAD_ROUNDS - 1, 1'b0);
+    end
+
+    finish_program();
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1126,6 +1316,8 @@ module kmte_tb;
 
     if (test_name == "reset") begin
       reset_rounds();
+      stall_rounds();
+      load_rounds();
     end else if (test_name == "swap_reset") begin
       swap_rounds();
     end else begin
