@@ -6,6 +6,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/mutant_proofs.mk
 include $(ROOT)/verify.mk
 include $(ROOT)/scripts/scan.mk
 include $(ROOT)/scripts/targets.mk

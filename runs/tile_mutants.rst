@@ -115,11 +115,152 @@ on a loaded machine. Run ``bench 1`` passed all twelve runs and kept the
 coverage of the cluster at 1787 of 1822 lines (98.1%) and 753 of 781 branches
 (96.4%), the same as before the case.
 
-4 Open
+4 Survivors of the present draws
+================================
+
+The survivors of the present draws are those of sign-off runs
+``tile_before`` (signoff/kmte_tile.toml) and ``cluster_before``
+(signoff/kmte_cluster.toml), each with the bench, coverage and mutant checks.
+The cluster run used the working tree as it then stood, whose
+``backpressure`` run already played ``+cases=random_1:sp2_credits``. The
+survivors are those listed earlier, and the tile testbench catches mutants 3
+and 15, as the mutant list gives. Every other survivor was written as a patch
+and given to the equivalence checker (runs/mutant_proofs.rst). No survivor
+was proved equal, so each stays with the reason listed in the table below.
+
+=========== ================================= ===================================================================
+Mutant      Verdict                           Reason it stays, or the line that kills it
+=========== ================================= ===================================================================
+Tile 2      Differs at a streaming bank       Adds one streaming read in the first cycle of a reset, whose data
+            enable                            no output uses (section 1)
+Tile 3      Caught, tile testbench ``edges``  ``BENCH FAIL drain beat 0000000000000000, expected
+                                              ffff5a3cffffd89e (test edges, cycle 1233)``
+Tile 15     Caught, tile testbench ``reset``  ``BENCH FAIL desc_ready 001 in reset (test reset, cycle 1)``
+Tile 20     No answer in 192 s                The row remainder stays below 4 at ``ROWS`` = 4 (section 1)
+Tile 91     Differs at a stationary bank      Adds stationary reads to a fill pass that writes zeros (section 1)
+            enable
+Tile 95     No answer in 192 s                The entry written is read only after a real event is written
+                                              there (section 1)
+Tile 109    Differs at a stationary bank      Results taken in the collect state come from the engine's own
+            enable                            feeds (section 1)
+Cluster 1   No answer in 188 s                Neither testbench reaches it. Whether it can be seen at the
+                                              cluster ports was not worked out.
+Cluster 29  Differs at a stationary bank      A stationary read in every cycle, whose data no PE takes outside
+            enable                            a fill pass, as with tile mutant 91
+Cluster 104 No answer in 193 s                Neither testbench reaches it. Whether a layout can commit while
+                                              the walker still holds outputs at legal inputs was not worked out.
+=========== ================================= ===================================================================
+
+A difference at a bank enable is a difference at the pins of a memory, which
+the checker compares as outputs. It does not show that a tile port changes.
+The tile testbench gained no run for a survivor, because none of them was
+found to change a tile port under legal inputs.
+
+5 Reset of the tile
+===================
+
+The tile has one reset, ``rst_n``, and one clock, so every tile reset is a
+reset applied alone. The runs of tb/kmte_tile_tb.sv that apply it are listed
+in the table below, with the check that sees each case.
+
+========================== ============================ =====================================================
+Run                        Condition                    Check
+========================== ============================ =====================================================
+``reset``                  Power-up, every input        Port checks in reset (``desc_ready`` 000, ``ld_ready``,
+                           toggling in reset            ``dr_valid``, ``dr_last``, ``sts_error`` low), flags 6
+                                                        cycles after release, a Write of 32 VNs reads zero
+``reset``, ``swap_reset``  Mid stream (3 cycles)        Sums of the Writes after the reset read zero, and the
+                                                        PEs hold zeros (24 offsets in ``swap_reset``)
+``reset``                  Mid drain at 30% ready       No drain beat without a Write, Write after reset
+                           (3 cycles)                   reads zero
+``reset`` (new step)       Drain held by ``dr_ready``   16 beats must be owed when the reset falls, then no
+                           (2 cycles)                   drain beat without a Write
+``reset``                  Load in flight (1 cycle)     Later loads and program compared with the model
+``reset``                  Descriptor in the first      Sums of that Write read zero
+                           cycle of ``desc_ready``
+``reset`` (new step)       Load header in the first     The header must go out while the registered
+                           cycle of ``ld_ready``        ``ld_ready`` is still low, and the program that reads
+                                                        the loaded bank is compared with the model
+========================== ============================ =====================================================
+
+Before the change, no run held a drain back with ``dr_ready`` low at the
+reset, and every load header went out one cycle after ``ld_ready`` rose,
+because the testbench sampled the flag through a register. The ``reset`` run
+now ends with both steps. ``send_beat`` takes a ``prompt`` argument that
+sends on ``ld_ready`` itself, which the tile ports allow. The runs of the tile testbench pass on the plain RTL in a
+scratch build of the simulator, as listed in the table below.
+
+=================== ======== ============ ======= ======
+Run                 Writes   Drain beats  Cycles  Time
+=================== ======== ============ ======= ======
+``reset`` before    5        129          3830
+``reset`` after     6        145          4799    0.08 s
+=================== ======== ============ ======= ======
+
+A scratch copy of the RTL with two faults, each switched on by a plusarg,
+failed the ``reset`` run as listed in the table below. The held-back Write is
+discarded by the reset, so it adds no beat to the count.
+
+================================================ =====================================================
+Fault in the copy                                Report line
+================================================ =====================================================
+Drain queue count kept through reset             ``BENCH FAIL drain beat 0000000000000000 with no
+                                                 Write outstanding (test reset, cycle 1403)``
+Load beats dropped until ``ld_ready`` rose once  ``BENCH FAIL drain beat fffffaafffffa2b0, expected
+                                                 fffffc45ffffd8fa (test reset, cycle 4649)``
+================================================ =====================================================
+
+The second fault can be seen only through a header in the first cycle of
+``ld_ready``, and it fails in the new load step. The run as it stood before
+the change was not tried on it. The first fault is already caught at cycle 1403 by the
+drain at 30% ready, so the new drain step was not seen to fail on its own.
+
+6 Figures after the change
+==========================
+
+The figures of the tile are listed in the table below. Run ``tile_before``
+took the bench, coverage and mutant checks of signoff/kmte_tile.toml before
+any change, and run ``tile_after`` the same checks with the new reset steps.
+Run ``cluster_before`` is signoff/kmte_cluster.toml with the same checks.
+
+========================================= ====================== ======================
+Figure                                    ``tile_before``        ``tile_after``
+========================================= ====================== ======================
+'all' draw, both testbenches              28 of 30 (93.3%)       28 of 30 (93.3%)
+Control draw, both testbenches            17 of 20 (85.0%)       17 of 20 (85.0%)
+'all' survivors                           2, 20                  2, 20
+Control survivors                         91, 95, 109            91, 95, 109
+Lines covered                             1286 of 1300 (98.9%)   1286 of 1300 (98.9%)
+Branches covered                          540 of 554 (97.5%)     540 of 554 (97.5%)
+Wall time, ``-j 4`` and ``-j 2``          16 min 46 s            28 min 17 s
+========================================= ====================== ======================
+
+Run ``tile_after`` was made with two jobs beside two scratch builds of the
+simulator, so its time is not comparable with that of ``tile_before``, which
+had four. Its report lines are these::
+
+    all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
+    lines pass 98.923 % (at least 90), 1286 of 1300 covered
+    branches pass 97.473 % (at least 90), 540 of 554 covered
+
+Every mutant kept its verdict. Mutant 15 is now caught first by the
+``compute`` run with seed 1, with ``BENCH FAIL desc_ready 001 in reset (test
+compute, cycle 1)``, and control mutant 104 by the cluster run ``random_2``.
+The tile testbench's ``reset`` run passed in the baseline of the mutant check
+with 6 Writes and 145 drain beats in 4,799 cycles. Run ``cluster_before``
+caught 28 of 30 and 19 of 20 (2 others proved equivalent) in 21 min 45 s with
+three jobs, with coverage of 1783 of 1818 lines (98.1%) and 753 of 781
+branches (96.4%).
+
+7 Open
 ======
 
-The 'all' draw stays at 26 of 30 by the cluster testbench, exactly the release
-bar, because none of its four survivors can be seen at the cluster ports with
-``ROWS`` = 4. The cluster testbench was not run at gate level for this record,
-and mutant 20 was not tried at ``ROWS`` = 5. The analysis of mutants 95 and
-109 rests on reading the RTL and on the passing runs, not on a proof.
+No survivor was proved equal to the design, and none was killed by a new run.
+The 'all' draw of the tile stays at 26 of 30 by the cluster testbench, exactly
+the release bar. The reasons for tile mutants 2, 20, 91, 95 and 109 rest on
+reading the RTL, and those for cluster mutants 1 and 104 were not worked out.
+The new drain step of the ``reset`` run was not seen to fail on its own, and
+the check that the prompt header goes out before the registered ``ld_ready``
+rises was not seen to fail. Neither testbench was run at gate level for this
+record, and mutant 20 was not tried at ``ROWS`` = 5.

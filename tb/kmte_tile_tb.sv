@@ -651,14 +651,19 @@ module kmte_tile_tb;
     desc_data  = '0;
   endtask
 
-  // Sends one beat once the registered ld_ready allows it
-  task automatic send_beat(input bit first, input logic [63:0] data, input int gap_percent);
+  // Sends one beat once the registered ld_ready allows it, or with prompt
+  // set, in the first cycle in which ld_ready itself is high
+  task automatic send_beat(input bit first, input logic [63:0] data, input int gap_percent,
+                           input bit prompt = 1'b0);
     forever begin
       @(negedge clk);
       ld_valid = 1'b0;
-      if (ld_ready_q && draw(100) >= gap_percent) begin
+      if ((prompt ? ld_ready : ld_ready_q) && draw(100) >= gap_percent) begin
         break;
       end
+    end
+    if (prompt && ld_ready_q) begin
+      fail("prompt load header after the first ready cycle");
     end
     ld_valid = 1'b1;
     ld_first = first;
@@ -676,7 +681,7 @@ module kmte_tile_tb;
 
   // target 1 is the streaming buffer
   task automatic load(input bit target, input bit bank, input int start, input int count,
-                      input bit refused = 1'b0, input int gap_percent = 0);
+                      input bit refused = 1'b0, input int gap_percent = 0, input bit prompt = 1'b0);
     logic [31:0] words [BUF_DEPTH];
     logic [63:0] header;
     for (int index = 0; index < count; index++) begin
@@ -692,7 +697,7 @@ module kmte_tile_tb;
     header[55:47] = 9'(count);
     header[1]     = bank;
     header[0]     = target;
-    send_beat(1'b1, header, gap_percent);
+    send_beat(1'b1, header, gap_percent, prompt);
     if (refused) begin
       refusal_expected = 1'b1;
       refusal_cycle    = cycle;
@@ -988,6 +993,23 @@ module kmte_tile_tb;
     load_all();
     wait_idle();
     small_program(1'b1);
+    wait_idle();
+
+    // reset while dr_ready holds every beat of a Write back
+    ready_percent = 0;
+    issue(write_word(1'b1, 0, 8));
+    repeat (24) @(negedge clk);
+    if (expect_data.size() != 8 * VN_BEATS) begin
+      fail($sformatf("%0d drain beats held back at the reset, expected %0d", expect_data.size(), 8 * VN_BEATS));
+    end
+    apply_reset(2);
+
+    // load header in the first cycle that ld_ready allows, then a program
+    // that reads the loaded bank
+    ready_percent = 100;
+    load(1'b1, 1'b0, 0, BUF_DEPTH, 1'b0, 0, 1'b1);
+    load(1'b0, 1'b0, 0, BUF_DEPTH);
+    small_program(1'b0);
     wait_idle();
   endtask
 
