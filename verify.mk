@@ -7,7 +7,7 @@ PYTHON  ?= python3
 
 include $(ROOT)/tools/sim.mk
 
-.PHONY: test model-check cases-check function-tile function-cluster
+.PHONY: test model-check cases-check function-tile function-cluster review-probes
 
 # ----------------------------------------------------------------------------
 # Model
@@ -16,11 +16,11 @@ model-check:
 	$(PYTHON) $(ROOT)/model/test_model.py
 
 # The committed cases must be exactly what the generator writes today. The
-# fault patches beside them are written by hand.
+# fault, probe and mutant patches beside them are written by hand.
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) $(ROOT)/model/gen_cases.py --out $(BUILD)/cases
-	diff -r -x faults $(ROOT)/tests/cases $(BUILD)/cases
+	diff -r -x faults -x probes -x mutants $(ROOT)/tests/cases $(BUILD)/cases
 
 # ----------------------------------------------------------------------------
 # Testbench, mutants and lock, through the sign-off command
@@ -32,6 +32,16 @@ function-tile:
 function-cluster:
 	$(SIGNOFF) run signoff/kmte_cluster.toml -j $(PNR_THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/kmte_cluster.function
+
+# ----------------------------------------------------------------------------
+# Review probes
+# ----------------------------------------------------------------------------
+# Each patch in tests/cases/probes takes one review fix out of a copy of the
+# RTL, and the bench runs that cover the finding must fail on that copy.
+PROBE_THREADS ?= 4
+
+review-probes:
+	PROBE_DIR=$(BUILD)/probes PROBE_THREADS=$(PROBE_THREADS) $(ROOT)/scripts/review_probes.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -257,7 +257,7 @@ Load bus          long path       790.5              759.8              +183.2, 
 ================  ==============  =================  =================  ==========================
 
 Every spine path meets setup at placement and routed, so the chain stays
-combinational, as the review's finding S1 asks. At placement the chain lies
+combinational, as finding SP1 of the spine review asks. At placement the chain lies
 within the estimate and the select and take 5 ps over its upper end, with
 ideal clocks and estimated wires. Routed, the worst chain path starts at
 station 1, and the paths from station 7 meet setup by more.
@@ -288,7 +288,7 @@ not taken, and the power row keeps 638.94 mW.
 9 Probes
 ========
 
-The review row S2 (doc/design_review.rst section 3) rests on a probe of the
+The review row SP2 (doc/design_review.rst section 3) rests on a probe of the
 RTL in a scratch copy outside the repository, which is not one of the
 project's checks. With ``u_issue.half_blocked`` forced to 0, so that
 SetOVNLayout and ExecuteStreaming of an output half no longer wait while a

@@ -190,7 +190,7 @@ The items below stay open beside it.
 - **Egress credits across a reused half.** The locked testbench has no run
   that withholds egress credits while undrained sums of an output half that
   the next layer reuses are still in the banks. The gap is listed in
-  doc/design_review.rst (section 3, S2) for the next testbench change.
+  doc/design_review.rst (row SP2) for the next testbench change.
 - **Tile mutants.** By the cluster testbench alone the tile draw catches 26
   of 30, exactly the release bar; the four survivors cannot be seen at the
   cluster ports (runs/tile_mutants.rst).
