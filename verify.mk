@@ -52,7 +52,7 @@ review-probes:
 # for the routed ones.
 TEST_CHECKS  := model-check cases-check reset-four-state function-tile function-cluster ci-flow early
 TEST_JOBS    ?= 2
-TEST_THREADS ?= 6
+TEST_THREADS ?= 7
 
 test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target $(TEST_CHECKS) \

@@ -116,7 +116,7 @@ simulation and equivalence, with their versions, are listed in
 `make test` runs the model checks, holds tests/cases to the generator, runs
 the four-state reset simulation, the sign-off command with `--only
 lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
-early`, as two parallel jobs of six threads (`TEST_JOBS`, `TEST_THREADS`). It
+early`, as two parallel jobs of seven threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
 it took 18 min 0 s on this 15-core machine alone and 17 min 55 s beside the
