@@ -165,6 +165,7 @@ every beat of a Write back and a load header sent in the first cycle in which
 ``ld_ready`` is high, and grew from 3,830 to 4,799 cycles (0.08 s). A scratch
 copy of the RTL that drops load beats until ``ld_ready`` has risen once fails
 the new load step with ``BENCH FAIL drain beat fffffaafffffa2b0, expected
-fffffc45ffffd8fa (test reset, cycle 4649)``. The checks of the new drain step,
-and the check that the header leaves before the registered ``ld_ready`` rises,
-were not seen to fail on a bad input.
+fffffc45ffffd8fa (test reset, cycle 4649)``. The checks of the new drain step
+and of the prompt header each failed on a copy of the testbench that left
+``dr_ready`` high or sent the header on the registered ``ld_ready``
+(runs/tile_mutants.rst, section 5).

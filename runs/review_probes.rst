@@ -31,9 +31,12 @@ fails. The probes are run by ``make review-probes``, which calls::
 
     PROBE_DIR=build/probes PROBE_THREADS=4 scripts/review_probes.sh
 
-The results below are from that script on the tree of commit bff3893, at 4
-threads, in 19 min 54 s. It ended with the line ``review_probes: every probe
-run fails without its fix and passes on the design`` and status 0.
+The results below are from ``make review-probes`` in the clean clone of
+commit d038fc5 of the release run of 1.3, beside that run, in 17 min 15 s at
+4 threads. It ended with the line ``review_probes: every probe run fails
+without its fix and passes on the design`` and status 0. The same script on
+the tree of commit bff3893, with the same probes, cases and testbench, gave
+the same line for every probe.
 
 2 Results
 =========
@@ -154,8 +157,9 @@ with ``--fuzz=0``, and the NOAPPLY line is from that version.
 ===========
 
 A build took 55 s to 79 s at 4 threads, and no run took more than 5 s (the
-workload) on either copy. The whole script took 19 min 54 s for 17 probes
-on commit bff3893, and 17 min 7 s for 15 probes on commit 3db2a70.
+workload) on either copy. The whole script took 17 min 15 s for 17 probes
+on commit d038fc5 beside the release run, 19 min 54 s on the tree of commit
+bff3893, and 17 min 7 s for 15 probes on commit 3db2a70.
 
 6 Not probed
 ============

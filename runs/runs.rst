@@ -1044,9 +1044,14 @@ Record                         Runs
 ``release.rst``                release 1.0, make signoff --release from a clean checkout of 0b7d49c (runs 33, X, flat 13)
 ``release_1_1.rst``            release 1.1, make signoff --release from a clean checkout of 7809a26 (runs 33, F14)
 ``release_1_2.rst``            release 1.2, make signoff --release from a clean checkout of 49588ff (runs 33, C3)
+``release_1_3.rst``            release 1.3, make signoff --release from a clean checkout of d038fc5 (runs 33, C3)
 ``worst_paths.rst``            the worst paths of runs 33 and X
 ``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench
+``review_probes.rst``          each review fix taken out of a copy of the RTL (release 1.3)
+``sp2_credits.rst``            egress credits withheld across a reused output half
+``reset_rules.rst``            the resets of both levels, alone, in mid-traffic and the first access
+``mutant_proofs.rst``          the surviving mutants given to the equivalence checker
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed
 =============================  ==============================================

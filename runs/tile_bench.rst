@@ -45,7 +45,9 @@ Run                 Content
 =================== =====================================================================
 ``reset``           Traffic on every input during the power-up reset, resets in the
                     middle of a stream, a drain and a load (three cycles and one cycle),
-                    and the first descriptor and load header as soon as the flags allow
+                    and the first descriptor and load header as soon as the flags allow;
+                    since release 1.3 also a reset while ``dr_ready`` holds a Write back
+                    and a load header in the first cycle of ``ld_ready``
 ``swap_reset``      A reset at each of 24 cycles after a stream that swaps a new mapping
                     in, then a stream without a mapping, whose sums must stay zero
 ``edges``           Write ranges past the end of a half (129, 136 and 2 VNs from VN

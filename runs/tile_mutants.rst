@@ -212,8 +212,17 @@ Load beats dropped until ``ld_ready`` rose once  ``BENCH FAIL drain beat fffffaa
 
 The second fault can be seen only through a header in the first cycle of
 ``ld_ready``, and it fails in the new load step. The run as it stood before
-the change was not tried on it. The first fault is already caught at cycle 1403 by the
-drain at 30% ready, so the new drain step was not seen to fail on its own.
+the change was not tried on it. The first fault is already caught at cycle
+1403 by the drain at 30% ready.
+
+The two checks of the new steps were each seen to fail on a copy of the
+testbench with a fault that a plusarg turns on, built in a scratch folder.
+With ``dr_ready`` left high in the drain step, no beat is held back at the
+reset. With the prompt header sent on the registered ``ld_ready``, it leaves
+one cycle late. The lines were these::
+
+    BENCH FAIL 0 drain beats held back at the reset, expected 16 (test reset, cycle 3848)
+    BENCH FAIL prompt load header after the first ready cycle (test reset, cycle 3853)
 
 6 Figures after the change
 ==========================
@@ -260,7 +269,5 @@ No survivor was proved equal to the design, and none was killed by a new run.
 The 'all' draw of the tile stays at 26 of 30 by the cluster testbench, exactly
 the release bar. The reasons for tile mutants 2, 20, 91, 95 and 109 rest on
 reading the RTL, and those for cluster mutants 1 and 104 were not worked out.
-The new drain step of the ``reset`` run was not seen to fail on its own, and
-the check that the prompt header goes out before the registered ``ld_ready``
-rises was not seen to fail. Neither testbench was run at gate level for this
+Neither testbench was run at gate level for this
 record, and mutant 20 was not tried at ``ROWS`` = 5.

@@ -106,6 +106,8 @@ simulation and equivalence, with their versions, are listed in
 | `make latency` | Descriptor start and row-to-bank latency, measured in simulation |
 | `make scan-shift` | A flush of every scan chain of both routed levels |
 | `make reset-four-state` | The testbench's reset run in four-state simulation |
+| `make review-probes` | Each review fix taken out of a copy of the RTL, and the covering bench runs required to fail there and pass on the design (runs/review_probes.rst) |
+| `make mutant-proofs` | The surviving mutants of the sign-off draws tried with the equivalence checker against the unpatched tile (runs/mutant_proofs.rst) |
 | `make ci-flow` | The tile through global placement with its design, equivalence and floorplan checks |
 | `make early` | The sign-off command's early check of both placed levels |
 | `make bump-sources` | The bump feed points of the cluster's drop analysis, signoff/kmte_cluster.bumps.toml |
@@ -130,7 +132,7 @@ build/ holds every output and can be a link to a larger disk.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | The top-level testbench, the tile testbench, the latency probe, the scan flush bench and the simulation models |
 | model/ | Reference model, throughput budget and test case generator |
-| tests/cases/ | Test cases written by model/gen_cases.py |
+| tests/cases/ | Test cases written by model/gen_cases.py, and patches written by hand: faults of the own checks, review probes and surviving mutants |
 | constraints/ | SDC of both levels, functional and shift modes, and the cluster's layout constraints with the tile budgets |
 | flow/ | Floorplan, macro, pin, power grid, scan, repair and ECO scripts per level |
 | scripts/ | Own checks and reports |
@@ -187,13 +189,20 @@ The items below stay open beside it.
   of the mean cut that class to 198, but broke sign-off hold at `in_data`, the
   port skew limit and the flat skew limit, and was not kept
   (runs/spine_release_1_2.rst).
-- **Egress credits across a reused half.** The locked testbench has no run
-  that withholds egress credits while undrained sums of an output half that
-  the next layer reuses are still in the banks. The gap is listed in
-  doc/design_review.rst (row SP2) for the next testbench change.
-- **Tile mutants.** By the cluster testbench alone the tile draw catches 26
-  of 30, exactly the release bar; the four survivors cannot be seen at the
-  cluster ports (runs/tile_mutants.rst).
+- **Surviving mutants.** By the cluster testbench alone the tile draw
+  catches 26 of 30, exactly the release bar, and the tile testbench catches
+  two of the four survivors (3 and 15). The other survivors, tile mutants 2,
+  20, 91, 95 and 109 and cluster mutants 1, 29 and 104, were given to the
+  equivalence checker against the unpatched tile. None was proved: five
+  differ only at a memory's enable pin, which the checker compares as an
+  output, and four gave no answer within 180 s. Each stays listed with its
+  reason in runs/tile_mutants.rst, and the reasons for cluster mutants 1 and
+  104 were not worked out.
+- **Resets not seen.** Five reset faults tried in a copy of the RTL passed
+  the cluster testbench: the station's `dr_ready` registers, the egress
+  Write queue, the issue queue and `write_half` kept through reset, and an
+  ingress credit counter that starts from the entries still full
+  (runs/reset_rules.rst, section 5).
 - **Deck windows.** drc ran the deck on the windows that the sign-off command
   draws, 36 of the tile's 169 and 336 of the cluster's 1,680, and found no judged marker. The other windows were not
   checked in the release run. The memories are empty cells in the GDS, so the
