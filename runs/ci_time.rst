@@ -179,3 +179,11 @@ fresh clone with HOME unset, beside the release run on 8 cores (load average
 
 On commit 20a9cc2, the release record on top of it, it passed in 15 min 15.1
 s on an otherwise idle machine (load average 0.55 at the start).
+
+On commit bff3893, with the new cases and reset rounds of release 1.3, it
+passed in 18 min 41 s as two jobs of six threads, with the review probes
+(4 threads) beside it for its first eight minutes. Commit d038fc5 raised the
+jobs to seven threads. On commit 352feb0, whose code is that of the release
+1.3 commit d038fc5, it passed in 17 min 45.9 s in a fresh clone with HOME
+unset on an otherwise idle machine, right after the release run (load
+average 0.08 at the start and 3.24 at the end).

@@ -12,29 +12,33 @@ ports, packets and descriptors in [doc/interface.rst](doc/interface.rst).
 
 ![Routed cluster, release 1.2: the stations (green) under their tile columns and the gather chain (hatched) along the spine](doc/pictures/kmte_cluster.png)
 
-**Status: released as 1.2.** One `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 49588ff, with an empty build folder, built both
-levels to GDS (tile run 33 again, byte for byte in its routed database, and
-cluster run C3) and gave **SIGNOFF PASS** at both with the release bars:
-kmte_tile with 29 checks and kmte_cluster with 31 checks, drc included
-(runs/release_1_2.rst). Four of the five own checks passed in the same run,
-among them flat timing of both levels with extracted parasitics in all eight
-tile contexts, at both corners and in both modes, with every tile port group
-within its budget. The scan flush failed there on the script that traces the
-expected chain, not on the flush, and passed on the same build once commit
-ad25f33 had taught the tracer the clock inverters that placement put on one
-link. Release 1.2 rebuilds the top around its data flow: a 256-bit gather
-chain through the stations replaces the OR of their eight outputs, synthesis
-keeps each station as a module, and placement holds the two stations of each
-tile column under that column and the other top units at the west end. Every
-station now lies under its tile column, at most 668 nets cross a column
-boundary east of the port group (995 in release 1.1), and the flow adds 3,107
-buffers after placement. One target stays open in signoff/pending and is
-listed at the end: global routing still ends with overflow.
+**Status: released as 1.3.** One `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit d038fc5, with an empty build folder, built both
+levels to GDS, byte for byte in their databases the tile run 33 and cluster
+run C3 of release 1.2, and gave **SIGNOFF PASS** at both with the release
+bars: kmte_tile with 29 checks and kmte_cluster with 31 checks, drc included.
+All five own checks passed in the same run, among them flat timing of both
+levels with extracted parasitics in all eight tile contexts, and the run
+ended with status 0 (runs/release_1_3.rst). Release 1.3 leaves the design as
+released in 1.2 and extends its verification. Every serious review finding
+with a fix in the RTL has a probe that takes the fix out of a copy of the RTL,
+and its covering bench run fails there (runs/review_probes.rst). Two new
+cases close the gaps that the probes found: egress credits withheld across a
+reused output half, and loads beside Executes within a cycle limit. New reset
+rounds cover a drain stalled by credits, a load in flight and the first
+credit after reset at the cluster, and a held-back drain and a load header
+in the first ready cycle at the tile (runs/reset_rules.rst). The surviving
+mutants were given to the equivalence checker, and none was proved
+(runs/tile_mutants.rst). Release 1.2 rebuilt the top around its data flow,
+with a 256-bit gather chain through the stations and the stations held under
+their tile columns (runs/spine_release_1_2.rst). One target stays open in
+signoff/pending and is listed at the end: global routing still ends with
+overflow.
 
 Each release is named by its commit: release 1.0 is commit 0b7d49c, release
-1.1 commit 7809a26 and release 1.2 commit 49588ff, each buildable from its
-own checkout, and later commits change only records and documents. A tag
+1.1 commit 7809a26, release 1.2 commit 49588ff and release 1.3 commit
+d038fc5, each buildable from its own checkout, and later commits change only
+records and documents. A tag
 exists only where a clone of main shows one, and a clone of main holds none.
 
 The RTL is frozen at commit 9315e86. From there on an RTL change needs a
@@ -49,9 +53,11 @@ tile, and the cluster die is 555.984 um by 297.0 um.
 ## Targets and results
 
 The table below gives each target of the specification against the result of
-the release run of 1.2 (commit 49588ff: tile run 33, cluster run C3 and its
-flat timing, runs/release_1_2.rst) and the check that measured it. The
-figures of release 1.1 stand beside them in runs/release_1_2.rst. Figures that
+the release run of 1.3 (commit d038fc5: tile run 33, cluster run C3 and its
+flat timing, runs/release_1_3.rst) and the check that measured it. The
+layout figures equal those of release 1.2, whose databases the run rebuilt
+byte for byte, and the figures of release 1.1 stand beside them in
+runs/release_1_2.rst. Figures that
 rest on the memories' abstract or typical-only views are estimates.
 
 | Target | Limit | Measured | Check |
@@ -75,8 +81,8 @@ rest on the memories' abstract or typical-only views are estimates.
 | RTL coverage | 90% of lines and branches | 98.9% / 97.5% tile, 98.1% / 96.4% cluster | both sign-off runs |
 | Static IR drop | 0.5% tile, 2.5% top | 0.39% tile, 1.64% top (VSS; VDD 1.56%), estimates | both sign-off runs |
 | Power, sustained workload | estimate behind the IR split | 79.0 mW a tile (63.4 mW memories), 638.5 mW cluster of which 6.4 mW in the top, as in release 1.1, estimates | both sign-off runs |
-| Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone, cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
-| Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists (the check run again on the release build with the tracer of ad25f33) | `make scan-shift` |
+| Mutants | 85% of the draw, 70% of the control draw | tile 26 of 30 and 17 of 20 by the cluster testbench alone (28 of 30 and 17 of 20 with the tile testbench), cluster 28 of 30 and 19 of 20 | both sign-off runs, runs/tile_mutants.rst |
+| Scan chains | 2 per tile, 8 at the cluster | all 10 flush on the routed netlists | `make scan-shift` |
 | Stations under their tile columns | centroid in the tile's x-span, 90% of cells in the span and half a channel | every centroid in its span, 97.9% to 99.8% of each station's cells | `make targets`, runs/spine_release_1_2.rst |
 | Nets across a column boundary in the spine | at most 800 east of the port group | 668 and 625 (887 at the first boundary, reported only; 995 at most in release 1.1) | `make targets`, runs/spine_release_1_2.rst |
 | Spine paths at SS | positive setup slack at placement and sign-off | gather chain +96.6 ps placed, +155.2 ps routed (787.8 ps used against the 800 to 850 ps estimate); select and take, descriptor and load buses +88.4 ps or more | `make paths`, runs/spine_release_1_2.rst |
@@ -121,8 +127,8 @@ lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
 early`, as two parallel jobs of seven threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
-it took 18 min 0 s on this 15-core machine alone and 17 min 55 s beside the
-release run of 1.2 (runs/ci_time.rst).
+it took 17 min 46 s on this 15-core machine alone on the code of release 1.3
+(runs/ci_time.rst).
 build/ holds every output and can be a link to a larger disk.
 
 ## Layout of the repository
@@ -166,8 +172,8 @@ design, so there is no eco/ folder of patches.
 
 ## Open items
 
-One target of release 1.2 stands in signoff/pending, after more than three
-attempts, with the figures of cluster run C3.
+One target stands in signoff/pending since release 1.2, after more than
+three attempts, with the figures of cluster run C3.
 
 - **Global routing** of the cluster ends 86 tracks over the adjusted
   capacity after its last congestion round (105 after the first route),
