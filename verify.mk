@@ -7,7 +7,7 @@ PYTHON  ?= python3
 
 include $(ROOT)/tools/sim.mk
 
-.PHONY: test model-check cases-check function-tile function-cluster review-probes
+.PHONY: test model-check cases-check function-tile function-cluster review-probes route-choices
 
 # ----------------------------------------------------------------------------
 # Model
@@ -42,6 +42,18 @@ PROBE_THREADS ?= 4
 
 review-probes:
 	PROBE_DIR=$(BUILD)/probes PROBE_THREADS=$(PROBE_THREADS) $(ROOT)/scripts/review_probes.sh
+
+# ----------------------------------------------------------------------------
+# Switch choices of the reduction network
+# ----------------------------------------------------------------------------
+# Every event of four columns and every pass of it, routed by a transcription
+# of route_pass in rtl/kmte_seq.sv: each group's sum must reach its bank lane,
+# and choices 2 and 3 must never be taken. ROUTE_FLAGS="--mutate 0 1" moves
+# the change of cluster mutant 1 into choice 0, where the check must fail.
+ROUTE_FLAGS ?=
+
+route-choices:
+	$(PYTHON) $(ROOT)/scripts/route_choices.py $(ROUTE_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -14,7 +14,9 @@ written as a patch against ``rtl/`` in ``tests/cases/mutants/LEVEL_N.patch``,
 where N is its number in the draw of that level. Each patch makes exactly the
 change that the mutant list gives, in the one place that the mutated netlist
 of the sign-off run shows (column 2 for tile mutant 20, event queue entry 3
-for mutant 95, PE 2 for mutant 91, slot 0 for cluster mutant 1). The cluster
+for mutant 95, PE 2 for mutant 91). The first patch of cluster mutant 1 did
+not: it inverted the pair test in every choice, every slot and both calls of
+``route_pass``, which section 5 corrects. The cluster
 mutants all sit in the sequencer of one tile, so they are proved at the tile
 ports. A proof there also holds for the cluster, while a difference there need
 not reach the cluster ports.
@@ -33,6 +35,9 @@ The run was made with this command, with two threads to leave room for other
 runs. ``MUTANT_DIR`` was a scratch folder of the build. ::
 
     make -f Makefile -f tools/mutant_proofs.mk mutant-proofs MUTANT_THREADS=2
+
+The Makefile includes tools/mutant_proofs.mk, so ``make mutant-proofs`` is
+the same target; run 2 (section 5) was made that way.
 
 2 Verdicts
 ==========
@@ -95,3 +100,80 @@ extra or a missing buffer read cannot be proved equal at the tile ports this
 way. A proof with the memory models in both designs was not tried. No budget
 above 180 s was tried, and the starting reset of four cycles was not varied.
 The cluster mutants were not tried at the cluster ports.
+
+5 Run 2: the exact site of cluster mutant 1
+===========================================
+
+The mutant list of the cluster's draw names the change and its place, in the
+CI run of commit c99670f (``build/signoff/kmte_cluster.function``)::
+
+    1,all,survived,,"rtl/kmte_seq.sv:1460: 'upper_valid && lower_valid && slot_gid[0][slot] == slot_gid[1][slot]' inverted as the condition of 'if (upper_valid && lower_valid && slot_gid[0][slot] == slot_gid[1][slot]) begin', in the logic of u_tile_5.u_seq.event_push"
+    104,control,survived,,"rtl/kmte_seq.sv:1742: '!job_pending & (prep_state == PREP_IDLE) & !walk_active' stuck at 1, in the logic of u_tile_1.u_seq.output_idle"
+
+The mutated netlist of that run (``mutants/mutated.v``) puts the inverted
+condition on one multiplexer only: the one that sets the 8-bit group index
+``half_gid`` in the second slot of one choice, in the logic that feeds
+``event_push``, that is, the first-pass settings ``first_route``. Its output
+reaches only the settings of the third stage in the chain that picks among
+the four choices, behind the test of choice 0, then of choice 1, then of
+choice 2 itself, so it lies in choice 2. The test ``route_ok`` of that choice
+keeps the unmutated condition. The new patch makes exactly that change:
+``route_pass`` gains an input ``mutant``, 1 at the first-pass call and 0 at
+the call for later passes, and in choice 2, slot 1, with ``mutant`` set,
+``half_gid`` is set as the inverted pair test would set it. The old patch
+was too broad: it changed every choice, slot and assignment, gives wrong
+sums in most events (below), and could never have survived the bench.
+
+``scripts/route_choices.py`` (``make route-choices``) routes every event that
+the event stage can form for four columns, 1,048,576 of them with 1,308,592
+passes, with a transcription of ``route_pass`` and of the switch stages of
+rtl/kmte_birrd.sv, and checks that each group's sum reaches its bank lane.
+Its lines were these, with no flag, with the change in choice 2, slot 1, and
+with the same change moved to choice 0::
+
+    chosen choice 0: 1205744, choice 1: 102848, choice 2: 0, choice 3: 0
+    passes with a wrong sum 0
+    ROUTE PASS
+
+    mutant at choice 2 slot 1: settings changed in 0 passes
+    ROUTE PASS
+
+    mutant at choice 0 slot 1: settings changed in 36576 passes
+    passes with a wrong sum 36576
+    first wrong sum: vn (0, 0, 0, 0) elem (0, 1, 0, 0) ok (1, 0, 0, 1) pass 0 leader column 0
+    ROUTE FAIL
+
+Choice 0 or choice 1 routes every event, so choice 2 is never taken and its
+settings never reach the switches. The script reads a transcription, not the
+RTL, and is no proof by itself. The equivalence checker gave the proof on
+the RTL. Run ``mutant_proofs 2`` used ``make mutant-proofs MUTANT_THREADS=4``
+with the new patch and every other patch unchanged, and took 37 min with
+synthesis. Its lines were these::
+
+    cluster_1: proved equal (exit 0, 14 s)
+    cluster_104: differs (exit 1, 57 s)
+    cluster_29: differs (exit 1, 52 s)
+    tile_109: differs (exit 1, 47 s)
+    tile_2: differs (exit 1, 49 s)
+    tile_20: no answer (exit 2, 174 s)
+    tile_91: differs (exit 1, 34 s)
+    tile_95: no answer (exit 2, 175 s)
+
+Cluster mutant 1 is proved equal to the design at the tile ports, hence at
+the cluster's. Cluster mutant 104, with the same patch as in run 1, now
+differs at the enable of streaming bank 0 in cycle 36, where run 1 gave no
+answer in 193 s; the checker's inputs are free, so the sequence it found
+need not keep the descriptor rules (runs/tile_mutants.rst, section 4, gives
+the reason it stays). The other verdicts are those of run 1. The checker's
+lines stand in ``tools/logs/mutant_proofs.txt``.
+
+As a check on a failing input, ``tests/cases/mutants/route_choice_zero.patch``
+is the new patch with the change moved to choice 0, where the script above
+finds wrong sums. Given alone through ``MUTANT_PATCHES``, the checker did not
+prove it and the target failed::
+
+    route_choice_zero: no answer (exit 2, 179 s)
+
+The checker found no difference for it within 180 s either, so this shows
+that the target does not pass a wrong change, not that it finds one.
+

@@ -1051,7 +1051,7 @@ Record                         Runs
 ``review_probes.rst``          each review fix taken out of a copy of the RTL (release 1.3)
 ``sp2_credits.rst``            egress credits withheld across a reused output half
 ``reset_rules.rst``            the resets of both levels, alone, in mid-traffic and the first access
-``mutant_proofs.rst``          the surviving mutants given to the equivalence checker
+``mutant_proofs.rst``          the surviving mutants given to the equivalence checker (runs 1 and 2)
 ``targets.rst``                own checks of utilization, channels, SLVT, latencies
 ``scan_shift.rst``             scan flush of both levels, placed and routed
 =============================  ==============================================

@@ -125,8 +125,10 @@ The cluster run used the working tree as it then stood, whose
 ``backpressure`` run already played ``+cases=random_1:sp2_credits``. The
 survivors are those listed earlier, and the tile testbench catches mutants 3
 and 15, as the mutant list gives. Every other survivor was written as a patch
-and given to the equivalence checker (runs/mutant_proofs.rst). No survivor
-was proved equal, so each stays with the reason listed in the table below.
+and given to the equivalence checker (runs/mutant_proofs.rst). Only cluster
+mutant 1 was proved equal, in run ``mutant_proofs 2`` once its patch named
+the exact site; every other survivor stays with the reason listed in the
+table below.
 
 =========== ================================= ===================================================================
 Mutant      Verdict                           Reason it stays, or the line that kills it
@@ -143,18 +145,60 @@ Tile 95     No answer in 192 s                The entry written is read only aft
                                               there (section 1)
 Tile 109    Differs at a stationary bank      Results taken in the collect state come from the engine's own
             enable                            feeds (section 1)
-Cluster 1   No answer in 188 s                Neither testbench reaches it. Whether it can be seen at the
-                                              cluster ports was not worked out.
+Cluster 1   Proved equal (run                 The inverted pair test sets the group index of choice 2, slot 1,
+            ``mutant_proofs 2``, 14 s)        in the first-pass settings only; choice 0 or 1 routes every event,
+                                              so choice 2 is never taken (runs/mutant_proofs.rst, section 5)
 Cluster 29  Differs at a stationary bank      A stationary read in every cycle, whose data no PE takes outside
             enable                            a fill pass, as with tile mutant 91
-Cluster 104 No answer in 193 s                Neither testbench reaches it. Whether a layout can commit while
-                                              the walker still holds outputs at legal inputs was not worked out.
+Cluster 104 Differs at streaming bank 0       Not seen at the cluster ports: it can raise tile 1's ``sts_idle``
+            enable in cycle 36 (run           for one cycle, in the first cycle of a walk, while the seven other
+            ``mutant_proofs 2``, free         tiles stand in the same cycle with their flags low (section 4.1)
+            inputs)
 =========== ================================= ===================================================================
 
 A difference at a bank enable is a difference at the pins of a memory, which
 the checker compares as outputs. It does not show that a tile port changes.
 The tile testbench gained no run for a survivor, because none of them was
 found to change a tile port under legal inputs.
+
+4.1 Cluster mutant 104
+----------------------
+
+The mutant drops ``!job_pending & (prep_state == PREP_IDLE) & !walk_active``
+from ``output_idle`` in tile 1, which feeds the commit of an output layout
+and ``seq_idle``.
+
+- Layout commit. A layout starts only while the stream engine is idle, so no
+  job is pending and the preparation is idle, and no stream starts before
+  the layout commits (the descriptor port's assertion and the rule "two
+  descriptors for one engine" of doc/interface.rst, section 5). Only
+  ``walk_active`` can differ there. After the first cycle of a walk, the
+  walker has emitted in the cycle before, or the queue had no room; either
+  way an event sits in stage A, stage C or the queue (``EVENT_DEPTH`` = 4),
+  and ``output_idle`` is low with or without the dropped terms. A walk that
+  starts while the layout waits needs the preparation done, which cannot
+  happen while the layout holds the stream engine. The commit is unchanged.
+- ``seq_idle``. It also holds ``stream_idle``, which already holds the first
+  two terms, so only ``walk_active`` differs: in the first cycle of a walk
+  that starts with an empty event pipeline, while the stream engine is
+  otherwise idle. ``sts_idle`` of tile 1 can then rise for one cycle.
+
+The cluster reads ``sts_idle`` only into ``status_idle``, the AND of all
+eight tiles' flags with the units of the top. Every descriptor starts in all
+eight tiles in the same cycle, and the throughput depends on descriptors
+and egress only (doc/interface.rst, section 5), so in that cycle the seven
+other tiles stand in the same state with ``walk_active`` high and their
+flags low. The mutant therefore changes no cluster port under the descriptor
+rules, which rests on this reading of the RTL. The equivalence checker,
+whose inputs are free, found a difference at a buffer enable.
+
+At the tile ports it could be seen as that one-cycle pulse. A copy of the
+tile testbench with a probe check, that ``sts_idle`` falls only within four
+cycles of a descriptor or a load beat, was built with the mutant in the RTL
+and ran the five runs of the tile's sign-off; all passed. The probe check
+was not seen to fail on any input, and no run was written that starts a
+walk with the stream engine otherwise idle, so whether a legal tile sequence
+shows the pulse was not settled. The probe is not committed.
 
 5 Reset of the tile
 ===================
@@ -265,9 +309,11 @@ branches (96.4%).
 7 Open
 ======
 
-No survivor was proved equal to the design, and none was killed by a new run.
-The 'all' draw of the tile stays at 26 of 30 by the cluster testbench, exactly
-the release bar. The reasons for tile mutants 2, 20, 91, 95 and 109 rest on
-reading the RTL, and those for cluster mutants 1 and 104 were not worked out.
+Cluster mutant 1 was proved equal to the design in run ``mutant_proofs 2``,
+once its patch was written for the exact site; the draws' figures are those
+of the sign-off runs, where it still counts as a survivor. No survivor was
+killed by a new run. The 'all' draw of the tile stays at 26 of 30 by the
+cluster testbench, exactly the release bar. The reasons for tile mutants 2,
+20, 91, 95 and 109 and cluster mutants 29 and 104 rest on reading the RTL.
 Neither testbench was run at gate level for this
 record, and mutant 20 was not tried at ``ROWS`` = 5.

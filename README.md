@@ -28,8 +28,9 @@ reused output half, and loads beside Executes within a cycle limit. New reset
 rounds cover a drain stalled by credits, a load in flight and the first
 credit after reset at the cluster, and a held-back drain and a load header
 in the first ready cycle at the tile (runs/reset_rules.rst). The surviving
-mutants were given to the equivalence checker, and none was proved
-(runs/tile_mutants.rst). Release 1.2 rebuilt the top around its data flow,
+mutants were given to the equivalence checker; cluster mutant 1 was proved
+equal to the design, and each other survivor is listed with its reason
+(runs/tile_mutants.rst, runs/mutant_proofs.rst). Release 1.2 rebuilt the top around its data flow,
 with a 256-bit gather chain through the stations and the stations held under
 their tile columns (runs/spine_release_1_2.rst). One target stays open in
 signoff/pending and is listed at the end: global routing still ends with
@@ -114,6 +115,7 @@ simulation and equivalence, with their versions, are listed in
 | `make reset-four-state` | The testbench's reset run in four-state simulation |
 | `make review-probes` | Each review fix taken out of a copy of the RTL, and the covering bench runs required to fail there and pass on the design (runs/review_probes.rst) |
 | `make mutant-proofs` | The surviving mutants of the sign-off draws tried with the equivalence checker against the unpatched tile (runs/mutant_proofs.rst) |
+| `make route-choices` | Every event of one PE row routed through a transcription of the reduction network's switch choices; choices 2 and 3 must never be taken (runs/mutant_proofs.rst, section 5) |
 | `make ci-flow` | The tile through global placement with its design, equivalence and floorplan checks |
 | `make early` | The sign-off command's early check of both placed levels |
 | `make bump-sources` | The bump feed points of the cluster's drop analysis, signoff/kmte_cluster.bumps.toml |
@@ -199,11 +201,14 @@ The items below stay open beside it.
   catches 26 of 30, exactly the release bar, and the tile testbench catches
   two of the four survivors (3 and 15). The other survivors, tile mutants 2,
   20, 91, 95 and 109 and cluster mutants 1, 29 and 104, were given to the
-  equivalence checker against the unpatched tile. None was proved: five
-  differ only at a memory's enable pin, which the checker compares as an
-  output, and four gave no answer within 180 s. Each stays listed with its
-  reason in runs/tile_mutants.rst, and the reasons for cluster mutants 1 and
-  104 were not worked out.
+  equivalence checker against the unpatched tile (run `mutant_proofs 2`).
+  Cluster mutant 1 was proved equal; five differ only at a memory's enable
+  pin, which the checker compares as an output, with free inputs; tile
+  mutants 20 and 95 gave no answer within 180 s. Each unproved survivor stays
+  listed with its reason, read from the RTL, in runs/tile_mutants.rst.
+  Cluster mutant 104 can raise one tile's `sts_idle` for one cycle, which the
+  cluster's `status_idle` does not show while all tiles run in step; no tile
+  run was written that shows the pulse at the tile port.
 - **Resets not seen.** Five reset faults tried in a copy of the RTL passed
   the cluster testbench: the station's `dr_ready` registers, the egress
   Write queue, the issue queue and `write_half` kept through reset, and an
