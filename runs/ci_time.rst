@@ -187,3 +187,11 @@ jobs to seven threads. On commit 352feb0, whose code is that of the release
 1.3 commit d038fc5, it passed in 17 min 45.9 s in a fresh clone with HOME
 unset on an otherwise idle machine, right after the release run (load
 average 0.08 at the start and 3.24 at the end).
+
+On a replaced machine (15 cores, same counts of jobs and threads), commit
+c99670f, the last release 1.3 record, passed in 9 min 41.2 s in a fresh clone
+with HOME unset, with a scratch simulator build and the routing enumeration
+of runs/mutant_proofs.rst (section 5) beside it. Commit e284073, which adds
+that enumeration and the exact patch of cluster mutant 1 and leaves every
+checked input of ``make test`` as it was, passed in 10 min 0.6 s the same
+way on an otherwise idle machine (load average 2.68 at the end).
