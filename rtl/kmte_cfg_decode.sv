@@ -119,10 +119,6 @@ module kmte_cfg_decode
               header_code  = ERR_LOAD;
               head_pop     = 1'b1;
               state_next   = head_last ? WAIT_HEADER : DROP_BEATS;
-            end else if (head_last) begin
-              header_error = 1'b1;
-              header_code  = ERR_LENGTH;
-              head_pop     = 1'b1;
             end else begin
               // A load leaves only after every earlier descriptor has started in the tiles
               beat_valid = issue_started & !stage_valid;
@@ -130,7 +126,9 @@ module kmte_cfg_decode
               if (beat_valid & beat_ready) begin
                 head_pop       = 1'b1;
                 remaining_next = load_words;
-                state_next     = LOAD_BEATS;
+                header_error   = head_last;
+                header_code    = ERR_LENGTH;
+                state_next     = head_last ? LOAD_PAD : LOAD_BEATS;
               end
             end
           end else begin

@@ -149,6 +149,7 @@ module kmte_cluster
     .clk          (clk),
     .rst_n        (reset_port),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .in_valid     (in_valid),
     .in_last      (in_last),
     .in_data      (in_data),
@@ -193,6 +194,7 @@ module kmte_cluster
     .clk             (clk),
     .rst_n           (reset_west),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .entry_valid     (entry_valid),
     .entry_drop      (entry_drop),
     .entry_data      (entry_data),
@@ -214,6 +216,7 @@ module kmte_cluster
     .clk         (clk),
     .rst_n       (reset_west),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_zero   (beat_zero),
@@ -234,6 +237,7 @@ module kmte_cluster
     .clk           (clk),
     .rst_n         (reset_port),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_space   (write_space),
@@ -265,6 +269,7 @@ module kmte_cluster
       .clk           (clk),
       .rst_n         (reset_column[tile % 4]),
       .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
       .issue_valid   (issue_valid),
       .issue_data    (issue_data),
       .desc_valid    (tile_desc_valid[tile]),
@@ -511,7 +516,8 @@ module kmte_cluster
 
 `ifndef SYNTHESIS
   // Checks start after six cycles of reset in a row. The reset pipeline holds
-  // random values at power-up for fewer cycles than that.
+  // random values at power-up for fewer cycles than that. They stop while
+  // scan_mode is high, since shifted data is no functional state.
   logic [2:0] reset_run    = 3'd0;
   logic       checks_armed = 1'b0;
 
@@ -523,7 +529,9 @@ module kmte_cluster
     end else begin
       reset_run <= 3'd0;
     end
-    if (reset_run == 3'd6) begin
+    if (scan_mode === 1'b1) begin
+      checks_armed <= 1'b0;
+    end else if (reset_run == 3'd6) begin
       checks_armed <= 1'b1;
     end
   end

@@ -8,6 +8,7 @@ module kmte_ingress
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
 
   input  logic         in_valid,
   input  logic         in_last,
@@ -159,7 +160,8 @@ module kmte_ingress
 
 `ifndef SYNTHESIS
   // Checks start after six cycles of reset in a row. The reset pipeline holds
-  // random values at power-up for fewer cycles than that.
+  // random values at power-up for fewer cycles than that. They stop while
+  // scan_mode is high, since shifted data is no functional state.
   logic [2:0] reset_run    = 3'd0;
   logic       checks_armed = 1'b0;
 
@@ -171,7 +173,9 @@ module kmte_ingress
     end else begin
       reset_run <= 3'd0;
     end
-    if (reset_run == 3'd6) begin
+    if (scan_mode === 1'b1) begin
+      checks_armed <= 1'b0;
+    end else if (reset_run == 3'd6) begin
       checks_armed <= 1'b1;
     end
   end

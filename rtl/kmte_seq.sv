@@ -8,6 +8,7 @@ module kmte_seq
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   scan_mode,
 
   input  logic                   layout_start,
   input  logic                   stream_start,
@@ -356,20 +357,33 @@ module kmte_seq
 
   kmte_clock_gate u_map_gate (
     .clk         (clk),
-    .enable      (map_start),
+    .enable      (map_start | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (map_clk)
   );
 
+  // A stream before the first mapping reads these, so reset gives them the
+  // fields of an all-zero mapping descriptor.
   always_ff @(posedge map_clk) begin
-    map_gr   <= {1'b0, desc_word[60:59]} + 3'd1;
-    map_gc   <= {1'b0, desc_word[58:57]} + 3'd1;
-    map_r0   <= desc_word[56:49];
-    map_c0   <= desc_word[48:41];
-    map_sr   <= desc_word[40:33];
-    map_sc   <= desc_word[32:25];
-    map_df   <= desc_word[24];
-    map_bank <= desc_word[23];
+    if (!rst_n) begin
+      map_gr   <= 3'd1;
+      map_gc   <= 3'd1;
+      map_r0   <= 8'd0;
+      map_c0   <= 8'd0;
+      map_sr   <= 8'd0;
+      map_sc   <= 8'd0;
+      map_df   <= 1'b0;
+      map_bank <= 1'b0;
+    end else begin
+      map_gr   <= {1'b0, desc_word[60:59]} + 3'd1;
+      map_gc   <= {1'b0, desc_word[58:57]} + 3'd1;
+      map_r0   <= desc_word[56:49];
+      map_c0   <= desc_word[48:41];
+      map_sr   <= desc_word[40:33];
+      map_sc   <= desc_word[32:25];
+      map_df   <= desc_word[24];
+      map_bank <= desc_word[23];
+    end
   end
 
   // Stationary layout: W under weight stationary, I under input stationary
@@ -1755,7 +1769,9 @@ module kmte_seq
     end else begin
       for (int half = 0; half < 2; half++) begin
         logic busy;
-        busy = (job_pending & (es_half == half[0])) |
+        busy = (layout_busy & (layout_target == {1'b1, half[0]})) |
+               ((clr_valid != 4'd0) & (clr_half == half[0])) |
+               (job_pending & (es_half == half[0])) |
                ((prep_state != PREP_IDLE) & (prep_half == half[0])) |
                (walk_active & (walk_half == half[0])) |
                (event_a_valid & (event_a_half == half[0])) |
@@ -1780,7 +1796,8 @@ module kmte_seq
   // ==========================================================================
 `ifndef SYNTHESIS
   // Checks start after six cycles of reset in a row. The reset pipeline holds
-  // random values at power-up for fewer cycles than that.
+  // random values at power-up for fewer cycles than that. They stop while
+  // scan_mode is high, since shifted data is no functional state.
   logic [2:0] reset_run    = 3'd0;
   logic       checks_armed = 1'b0;
 
@@ -1792,7 +1809,9 @@ module kmte_seq
     end else begin
       reset_run <= 3'd0;
     end
-    if (reset_run == 3'd6) begin
+    if (scan_mode === 1'b1) begin
+      checks_armed <= 1'b0;
+    end else if (reset_run == 3'd6) begin
       checks_armed <= 1'b1;
     end
   end
