@@ -62,8 +62,9 @@ load_ff = 10.0
 figure = "bench_macs_per_cycle"    # FIGURE macs_per_cycle of the sustained workload run
 min = 88.0
 
-# Outline from eight tiles at their 54% outline (128.7 um square), channels
-# and the west strip at most 12 um, and the 40 um spine.
+# Outline from eight tiles at the largest outline of their band (128.06 um
+# square), the released west strip, channels and east margin (41.9 um in all,
+# each at most 12 um) and the 39.96 um spine: 554.1 x 296.1 um.
 [[goal]]
 figure = "die_area_um2"
-max = 168000.0
+max = 164200.0
