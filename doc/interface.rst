@@ -41,7 +41,7 @@ out_ready      in    1     Router accepts the beat
 out_credit     in    1     One pulse per egress credit granted by the router
 status_idle    out   1     Nothing queued, running or in flight
 status_error   out   1     Sticky error flag
-status_code    out   4     Code of the first error since reset
+status_code    out   4     Code of the first error found since reset
 scan_en        in    1     Scan shift enable
 scan_mode      in    1     Scan test mode, holds the internal reset released
 scan_in        in    8     Scan chain inputs
@@ -65,8 +65,11 @@ rises it starts again with a new packet, once credits have returned.
 
 The cluster keeps an egress credit counter, which is 0 after reset, rises by
 one for each ``out_credit`` pulse and falls by one for each beat sent. It
-raises ``out_valid`` only while the counter is above 0. A beat transfers in
-each cycle in which ``out_valid`` and ``out_ready`` are both high. A router
+raises ``out_valid`` only while the counter is above 0. The router grants at
+most 255 credits beyond the beats sent. A beat transfers in each cycle in
+which ``out_valid`` and ``out_ready`` are both high. Once ``out_valid`` is
+high it stays high, with ``out_data`` and ``out_last`` unchanged, until the
+beat transfers or the cluster is reset. A router
 that sees ``in_ready`` fall drops any unfinished result packet and grants its
 credits again after ``in_ready`` rises.
 
@@ -79,38 +82,46 @@ same cycle. ``in_ready``, ``in_credit`` and ``out_valid`` are low from the
 first clock edge after ``rst_n`` falls until the synchronized reset ends.
 Every queue, buffer and counter is cleared. Streaming and stationary buffer
 contents are kept but are undefined to a program, and every output sum reads
-as 0 until it is accumulated. The first beat can be sent in the first cycle in
+as 0 until it is accumulated. Layouts are undefined after reset, so a program
+sets each layout before the first descriptor that uses it. The first beat can be sent in the first cycle in
 which ``in_ready`` is high and the router holds a returned credit.
 
 2.4 Status
 ----------
 
 ``status_error`` is set by the first error and stays set until reset.
-``status_code`` holds the code of that first error, as listed in the table
-below.
+``status_code`` holds the code of the first error found, as listed in the
+table below. A packet error (codes 1, 2 and 6) is found as the decoder takes
+its beats, an illegal descriptor (3 to 5) when it enters the issue queue and a
+refused load (7) when the tile refuses it, so a later packet's error can be
+found before an earlier packet's illegal descriptor. A layout of order 6 or 7
+reports code 4 even when it is also too large. When a length error and an
+illegal descriptor show on one beat, either code may be first.
 
-==== ===========================================================================
+==== ==================================================================================================
 Code Error
-==== ===========================================================================
+==== ==================================================================================================
 0    None
 1    Unknown packet type
 2    Packet length does not match its header
 3    Illegal opcode in a configuration packet (Load or Activation)
-4    Illegal field (layout order 6 or 7, VN size other than ROWS, Write range)
+4    Illegal field (layout order 6 or 7, VN size other than ROWS, Write with L + count over OVN_SLOTS_HALF)
 5    Layout larger than the buffer it describes
 6    Load range over 256 rows, word count 0 or tile mask 0
 7    A tile refused a load into a bank the array was reading
-==== ===========================================================================
+==== ==================================================================================================
 
 ``status_idle`` is high when the packet buffer and the descriptor queue are
 empty and every tile reports its engines idle with no accumulate, load or
-drain beat in flight.
+drain beat in flight, and no result beat waits in a station or in the
+egress.
 
 3 Packets
 =========
 
 The first beat of every packet is its header, and ``in_last`` marks its last
-beat. Byte fields below use the beat's bit numbering.
+beat. Byte fields below use the beat's bit numbering. Header bits that no
+field names are ignored and should be written 0.
 
 3.1 Configuration packet
 ------------------------
@@ -197,7 +208,8 @@ Opcode Descriptor        Fields
 Each streaming and stationary buffer has two banks of 256 rows of 32 bits.
 Byte lane l of a row is bits [8l+7:8l]. A VN holds ROWS bytes. The VN with
 index L lies in lane L mod 4, in rows (L/4) x ROWS to (L/4) x ROWS + ROWS - 1,
-one element per row. L/4 is its VN row, and a bank holds 256 VNs (64 VN rows).
+one element per row. L/4 is its VN row, and a bank holds VN_SLOTS VNs
+(doc/spec.rst section 2), 256 in 64 VN rows at ``ROWS`` = 4.
 
 The output buffer of a tile has four banks of 256 sums of 32 bits, two sums
 per 128 x 64 word. Each bank is split into two halves of 128 sums. An output
@@ -232,9 +244,9 @@ p_L0 = p mod P_L0. Its output VN index L gives bank L mod 4 and sum address
 128 x half + (L/4) x ROWS + (q mod ROWS). An output that does not exist is
 dropped.
 
-A layout is legal when its order is 0 to 5 and A x B x C is at most 256 (W
-and I) or at most 128 (O, the output VNs of one half). The two halves have a
-layout each.
+A layout is legal when its order is 0 to 5 and A x B x C is at most VN_SLOTS
+(W and I) or at most OVN_SLOTS_HALF (O, the output VNs of one half). The two
+halves have a layout each.
 
 SetOVNLayout of half h clears the half. Every sum of half h whose output VN
 index is below P_L1 x P_L0 x Q_L1 reads as 0 to the next accumulate and to a
@@ -301,7 +313,7 @@ ExecuteMapping while a stream runs                   Allowed; the fill writes th
 ExecuteMapping before the last mapping is swapped in Waits at the top until a stream has swapped it in
 ExecuteStreaming or a layout while a fill runs       Waits at the top until the fill ends
 A step whose VNs lie in k VN rows                    k reads per element; the array advances every k cycles
-Two outputs of one PE row for one bank               The second is sent the next cycle; the array holds one cycle
+Several outputs of one PE row for one bank           One sum per bank per cycle. A row needs as many passes as the most sums it sends to one bank, and the array holds one cycle for each pass after the first
 Consecutive accumulates to one sum                   One per cycle; each sees all earlier ones
 Macro read and write of one word in one cycle        The read returns the old word; the bank forwards the newest result
 SetOVNLayout or ExecuteStreaming of half h           Waits at the top while any tile drains half h
@@ -309,7 +321,7 @@ Write of half h after ExecuteStreaming of half h     The drain waits until no ac
 Drain read and accumulate on one bank                The accumulate has the read port; the drain uses free cycles
 Load after descriptors                               Sent to the tiles only after every earlier descriptor has started
 Execute after a load into the bank it reads          Issued only after that load is written in every addressed tile
-Load into the bank the array reads                   Refused by the tile, data discarded, error code 7
+Load into a bank that an earlier Execute reads       Refused by the tile, data discarded, error code 7, if an earlier ExecuteStreaming or ExecuteMapping still reads the bank when the load header reaches the tile. A program loads such a bank after status_idle has risen behind that descriptor, or loads the other bank
 Load into the other bank                             Written while the array computes
 Egress credits exhausted or out_ready low            Drain beats wait in the stations, then the tiles hold their drains
 Results of several tiles                             Interleaved beat by beat in tile order within one result packet

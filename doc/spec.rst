@@ -36,19 +36,19 @@ floorplan.
 
 The size parameter is ``ROWS`` in ``kmte_pkg``, the number of PE rows per
 column and the VN size. The planned value is 4, and 3 to 5 are legal. The
-derived sizes are listed in the table below for ``ROWS`` = 4.
+derived sizes are listed in the table below, with their values at ``ROWS`` = 4.
 
-=================== ======= ===========================================
-Name                Value   Meaning
-=================== ======= ===========================================
-ROWS                4       PE rows per column, elements per VN
-COLS                4       Columns, buffer byte lanes, output banks
-BUF_DEPTH           256     Rows of one streaming or stationary bank
-VN_SLOTS            256     VNs per streaming or stationary bank
-OB_SUMS             256     32-bit sums per output bank
-OVN_SLOTS_HALF      128     Output VNs per output half (four banks)
-IN_DEPTH            8       Ingress packet buffer entries
-=================== ======= ===========================================
+=================== ========================= ======= ===========================================
+Name                Size                      Value   Meaning
+=================== ========================= ======= ===========================================
+ROWS                                          4       PE rows per column, elements per VN
+COLS                                          4       Columns, buffer byte lanes, output banks
+BUF_DEPTH                                     256     Rows of one streaming or stationary bank
+VN_SLOTS            4 x floor(256 / ROWS)     256     VNs per streaming or stationary bank (204 at ``ROWS`` = 5)
+OB_SUMS                                       256     32-bit sums per output bank
+OVN_SLOTS_HALF      4 x floor(128 / ROWS)     128     Output VNs per output half, four banks (100 at ``ROWS`` = 5)
+IN_DEPTH                                      8       Ingress packet buffer entries
+=================== ========================= ======= ===========================================
 
 Full rate is ROWS x 4 MACs per cycle per tile (16 at ``ROWS`` = 4), 128 for
 the cluster. The sustained workload must keep at least 88 MACs per cycle busy
@@ -93,8 +93,8 @@ the column as a bubble and rows never finish together.
 Each PE holds an active and a shadow set of ROWS bytes. The stationary
 crossbar fills the shadow set while the active set computes, and the swap
 travels down the column with the first element of the next stream. Filling all
-16 PEs with distinct VNs in four VN rows takes 16 buffer reads, so a stream of
-at least four VNs per column hides its reload.
+16 PEs with distinct VNs in four VN rows takes 16 buffer reads, and a stream of
+at least 12 steps hides it (8 steps for a fill from one VN row).
 
 The row-output multiplexer of every column passes the finishing row,
 sign-extended to 32 bits, into the reduction network. Its three registered
@@ -138,10 +138,11 @@ sequencer.
 
 Some legal descriptors ask for more than one access to a resource in one
 cycle. A streaming step can need VNs in several buffer rows, and a finished
-row can send two sums to one bank. The sequencer sees both from the
-descriptors and spends one extra cycle per extra access (section 5 of
-doc/interface.rst), so every legal program computes the right sums and only
-its rate falls. The holds depend only on descriptors, so all tiles stay in
+row can send several sums to one bank. The sequencer sees both from the
+descriptors. It spends one extra cycle per extra buffer row of a step, and
+one per pass of a row after the first, where a row takes as many passes as
+the most sums it sends to one bank (section 5 of doc/interface.rst). So every
+legal program computes the right sums and only its rate falls. The holds depend only on descriptors, so all tiles stay in
 step.
 
 4 Top
