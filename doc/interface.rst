@@ -318,6 +318,7 @@ Consecutive accumulates to one sum                   One per cycle; each sees al
 Macro read and write of one word in one cycle        The read returns the old word; the bank forwards the newest result
 SetOVNLayout or ExecuteStreaming of half h           Waits at the top while any tile drains half h
 Write of half h after ExecuteStreaming of half h     The drain waits until no accumulate of half h is in flight
+Write of half h after SetOVNLayout of half h         The drain waits until the clear has taken effect
 Drain read and accumulate on one bank                The accumulate has the read port; the drain uses free cycles
 Load after descriptors                               Sent to the tiles only after every earlier descriptor has started
 Execute after a load into the bank it reads          Issued only after that load is written in every addressed tile
