@@ -31,6 +31,7 @@ module kmte_tb;
   localparam int  GRANT_SLOTS    = 32;
   localparam int  CREDIT_IDLE    = 200;
   localparam real MIN_THROUGHPUT = 88.0;
+  localparam real SHIFT_NS       = 10.0;
 
   // ==========================================================================
   // Cluster ports
@@ -95,6 +96,7 @@ module kmte_tb;
 
   string       case_list [MAX_CASES];
   int          case_count     = 0;
+  string       ahead_list     = "";
 
   logic [256:0] ingress_beats [MAX_BEATS];
   logic [256:0] egress_beats  [MAX_BEATS];
@@ -124,6 +126,12 @@ module kmte_tb;
 
   // Most cycles from the first ingress beat to the last beat of a case, -1 for none
   longint case_cycle_limit = -1;
+
+  // Ingress beats that wait for an idle cluster holding no ingress credit,
+  // and the lengths of the scan shift windows played after a case
+  bit     idle_holds [int];
+  int     scan_shifts [$];
+  int     scan_offsets [$];
 
   // ==========================================================================
   // Program handshake, written by the main sequence only
@@ -156,6 +164,7 @@ module kmte_tb;
   longint last_in_cycle      = -1;
   longint first_credit_cycle = -1;
   longint first_launch_cycle = -1;
+  int     in_idle_count      = 0;
   logic [31:0] in_random     = 32'h1;
 
   int     out_program        = 0;
@@ -170,6 +179,12 @@ module kmte_tb;
   logic [31:0] out_random    = 32'h1;
 
   logic [31:0] control_random = 32'h1;
+  logic [31:0] scan_random    = 32'h1;
+
+  // From scan_mode rising until the functional reset after the shift, the
+  // flops hold shifted data, so the router holds its outputs and nothing
+  // at the ports is judged
+  bit          scan_quiet     = 1'b0;
 
   // ==========================================================================
   // Reset observation for the port checks
@@ -203,6 +218,10 @@ module kmte_tb;
       if (low_edges < 1000) begin
         low_edges <= low_edges + 1;
       end
+    end
+    if (scan_quiet) begin
+      check_on   <= 1'b0;
+      ready_seen <= 1'b0;
     end
   end
 
@@ -256,6 +275,8 @@ module kmte_tb;
     int          credits;
     int          gap;
     bit          halted;
+    bit          held;
+    int          idle_count;
     logic [256:0] beat;
 
     next    = in_next;
@@ -295,18 +316,22 @@ module kmte_tb;
     end
 
     // The cluster is in reset, so held credits and the partial packet are dropped
-    if (in_ready !== 1'b1) begin
+    if (in_ready !== 1'b1 || scan_quiet) begin
       credits = 0;
       if (next > 0) begin
         halted = 1'b1;
       end
     end
 
+    // A held beat waits until the cluster has been idle for IDLE_LAG cycles with every credit back
+    idle_count = (status_idle === 1'b1 && in_idle_count < 1000) ? in_idle_count + 1 : 0;
+    held = idle_holds.exists(next) && !(idle_count > IDLE_LAG && credits == IN_DEPTH);
+
     // next beat
     in_valid <= 1'b0;
     if (gap > 0) begin
       gap = gap - 1;
-    end else if (in_ready === 1'b1 && in_enable && !halted && credits > 0
+    end else if (in_ready === 1'b1 && in_enable && !halted && credits > 0 && !held
                  && (loop_program || next < in_total) && in_total > 0) begin
       beat = ingress_beats[next % in_total];
       in_valid <= 1'b1;
@@ -314,6 +339,7 @@ module kmte_tb;
       in_data  <= beat[255:0];
       credits = credits - 1;
       next = next + 1;
+      idle_count = 0;
       if (first_launch_cycle < 0) begin
         first_launch_cycle <= cycle;
       end
@@ -330,6 +356,7 @@ module kmte_tb;
     in_credits <= credits;
     in_gap     <= gap;
     in_halted  <= halted;
+    in_idle_count <= idle_count;
   end
 
   // ==========================================================================
@@ -399,7 +426,7 @@ module kmte_tb;
 
     // credit grants
     out_credit <= 1'b0;
-    if (in_ready !== 1'b1) begin
+    if (in_ready !== 1'b1 || scan_quiet) begin
       // The cluster is in reset, so the router takes back every credit and grants anew later
       outstanding = 0;
       pending = 0;
@@ -428,8 +455,10 @@ module kmte_tb;
       end
     end
 
-    // slow consumer
-    if (slow_egress) begin
+    // slow consumer, held through scan shift
+    if (scan_quiet) begin
+      out_ready <= out_ready;
+    end else if (slow_egress) begin
       out_random = next_random(out_random);
       out_ready <= (out_random % 100) < READY_PERCENT;
     end else begin
@@ -584,6 +613,9 @@ module kmte_tb;
           "credit_hold_at":     case_hold_at     = value;
           "credit_hold_cycles": case_hold_cycles = value;
           "cycle_limit":        case_cycle_limit = value;
+          "idle_before":        idle_holds[int'(value)] = 1'b1;
+          "scan_shift":         scan_shifts.push_back(int'(value));
+          "scan_offset":        scan_offsets.push_back(int'(value));
           default: ;
         endcase
       end
@@ -695,11 +727,18 @@ module kmte_tb;
     case_hold_cycles = 0;
     case_cycle_limit = -1;
     owed_known       = 1'b0;
+    idle_holds.delete();
+    scan_shifts.delete();
+    scan_offsets.delete();
 
     read_expect({folder, "expect.txt"});
     read_beats({folder, "ingress.hex"}, 1'b0, ingress_lines);
     read_beats({folder, "egress.hex"}, 1'b1, egress_lines);
 
+    if (scan_offsets.size() != scan_shifts.size()) begin
+      fail($sformatf("case %s has %0d scan shift lengths and %0d offsets", case_name,
+                     scan_shifts.size(), scan_offsets.size()));
+    end
     if (expect_rows != longint'(ROWS)) begin
       fail($sformatf("case %s was made for ROWS %0d, the package has %0d", case_name, expect_rows, ROWS));
     end
@@ -1259,6 +1298,145 @@ module kmte_tb;
   endtask
 
   // ==========================================================================
+  // Scan shift windows and cases ahead of the run
+  // ==========================================================================
+
+  // The new period starts with the next high phase
+  task automatic set_period(input real period);
+    @(negedge clk);
+    low_ns  = $floor(period * 500.0 + 0.5) / 1000.0;
+    high_ns = period - low_ns;
+  endtask
+
+  // The case has run once. Each window restarts it and shifts at the shift
+  // clock, from scan_offsets cycles after its last ingress beat, with
+  // scan_in changing and every functional input held. Results received
+  // before the window are checked. A functional reset long enough to arm
+  // the RTL checks ends the window, and the last reset is followed by the
+  // whole program.
+  task automatic scan_rounds();
+    int waited;
+
+    foreach (scan_shifts[window]) begin
+      set_reset(1'b0);
+      repeat (RESET_CYCLES) begin
+        @(negedge clk);
+      end
+      scan_quiet = 1'b0;
+      start_program(1'b0, 1'b1);
+      set_reset(1'b1);
+      wait_ready();
+
+      waited = 0;
+      while (in_sent < in_total) begin
+        @(negedge clk);
+        waited = waited + 1;
+        if (waited > STALL_TIMEOUT) begin
+          fail($sformatf("scan window %0d, %0d of %0d ingress beats after %0d cycles",
+                         window, in_sent, in_total, waited));
+        end
+      end
+      repeat (scan_offsets[window]) begin
+        @(negedge clk);
+      end
+
+      in_enable  = 1'b0;
+      scan_quiet = 1'b1;
+      scan_mode  = 1'b1;
+      set_period(SHIFT_NS);
+      @(negedge clk);
+      $display("scan shift window %0d, %0d cycles from cycle %0d after %0d egress beats",
+               window, scan_shifts[window], cycle, out_count);
+      scan_en = 1'b1;
+      repeat (scan_shifts[window]) begin
+        scan_random = next_random(scan_random);
+        scan_in = scan_random[7:0];
+        @(negedge clk);
+      end
+      scan_en = 1'b0;
+      @(negedge clk);
+      scan_mode = 1'b0;
+      set_period(period_ns);
+    end
+
+    if (scan_shifts.size() > 0) begin
+      set_reset(1'b0);
+      repeat (RESET_CYCLES) begin
+        @(negedge clk);
+      end
+      scan_quiet = 1'b0;
+      start_program(1'b0, 1'b1);
+      set_reset(1'b1);
+      wait_ready();
+      finish_program();
+    end
+  endtask
+
+  // The cases named by the ahead plusarg play from power-up, each after a
+  // reset, and a reset ends them. Each draws from random states seeded by
+  // its own name, as in a run of that name, so the run that follows gets
+  // the stimulus that it gets alone.
+  task automatic play_ahead(input string list);
+    string       names [$];
+    string       run_case;
+    int          start;
+    int unsigned case_seed;
+    logic [31:0] saved_in;
+    logic [31:0] saved_out;
+    logic [31:0] saved_control;
+    logic [31:0] saved_scan;
+
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    saved_in      = in_random;
+    saved_out     = out_random;
+    saved_control = control_random;
+    saved_scan    = scan_random;
+    run_case      = case_name;
+
+    foreach (names[index]) begin
+      case_name = names[index];
+      $display("case %s ahead of the run after %0d cycles", case_name, cycle);
+      if (index > 0) begin
+        set_reset(1'b0);
+      end
+
+      case_seed = 1;
+      for (int i = 0; i < case_name.len(); i++) begin
+        case_seed = case_seed * 31 + int'(case_name[i]);
+      end
+      in_random      = next_random(case_seed ^ 32'h6a09e667) | 32'h1;
+      out_random     = next_random(case_seed ^ 32'hbb67ae85) | 32'h1;
+      control_random = next_random(case_seed ^ 32'h3c6ef372) | 32'h1;
+      scan_random    = next_random(case_seed ^ 32'h1f83d9ab) | 32'h1;
+
+      load_case();
+      repeat ((index == 0) ? RESET_CYCLES : 2 + control_draw(4)) begin
+        @(negedge clk);
+      end
+      start_program(1'b0, 1'b1);
+      set_reset(1'b1);
+      wait_ready();
+      finish_program();
+      scan_rounds();
+    end
+
+    set_reset(1'b0);
+    $display("cases ahead done, reset at cycle %0d", cycle);
+    case_name      = run_case;
+    in_random      = saved_in;
+    out_random     = saved_out;
+    control_random = saved_control;
+    scan_random    = saved_scan;
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1298,7 +1476,12 @@ module kmte_tb;
     in_random      = next_random(seed ^ 32'h6a09e667) | 32'h1;
     out_random     = next_random(seed ^ 32'hbb67ae85) | 32'h1;
     control_random = next_random(seed ^ 32'h3c6ef372) | 32'h1;
+    scan_random    = next_random(seed ^ 32'h1f83d9ab) | 32'h1;
     $display("run test %s case %s seed %0d period %.3f ns", test_name, case_name, seed, period_ns);
+
+    if ($value$plusargs("ahead=%s", ahead_list)) begin
+      play_ahead(ahead_list);
+    end
 
     if (test_name == "swap_reset") begin
       mapping_program();
@@ -1322,6 +1505,7 @@ module kmte_tb;
       swap_rounds();
     end else begin
       finish_program();
+      scan_rounds();
     end
 
     // further cases, each after a short reset
@@ -1337,6 +1521,7 @@ module kmte_tb;
       set_reset(1'b1);
       wait_ready();
       finish_program();
+      scan_rounds();
     end
 
     $display("done in %0d cycles, %0d ingress and %0d egress beats, status_code %0d",
