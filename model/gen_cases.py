@@ -27,6 +27,14 @@ OVERLAP_WORDS   = 64
 OVERLAP_STEPS   = 8
 OVERLAP_MARGIN  = 12
 
+# Case scan_shift: scan shift windows, the fewest and most shift cycles of
+# each, and the fewest and most cycles from the last ingress beat to a window
+SCAN_WINDOWS      = 4
+SCAN_SHIFT_LEAST  = 50
+SCAN_SHIFT_MOST   = 400
+SCAN_OFFSET_LEAST = 40
+SCAN_OFFSET_MOST  = 200
+
 
 def ceil_div(a, b):
     return -(-a // b)
@@ -42,6 +50,29 @@ def layout_word(layout, half=0):
 
 def random_bytes(rng, count):
     return [rng.randint(-128, 127) for _ in range(count)]
+
+
+class Cluster(km.Cluster):
+    """The reference model, with a load cut at its header padded like any
+    other load cut short: every word that the header promised is written as
+    zero."""
+
+    def header(self, last, data):
+        cut = None
+        if last and (data >> 248) & 0xFF == km.PKT_LOAD:
+            mask = (data >> 240) & 0xFF
+            target = (data >> 239) & 1
+            bank = (data >> 238) & 1
+            start = (data >> 224) & 0xFF
+            count = (data >> 208) & 0x1FF
+            if mask and 0 < count and start + count <= km.BUF_DEPTH and not self.load_refused(target, bank):
+                cut = (mask, target, bank, start, count)
+        super().header(last, data)
+        if cut:
+            mask, target, bank, start, count = cut
+            for tile in range(km.TILES):
+                if mask >> tile & 1:
+                    self.tiles[tile].load(target, bank, start, [0] * count)
 
 
 # ----------------------------------------------------------------------------
@@ -541,6 +572,125 @@ def case_s5_overlap(sizes, seed):
     return beats, 0, {"cycle_limit": limit}
 
 
+def case_power_stream(sizes, seed):
+    # A stream before any mapping since power-up finds zeros in every PE and
+    # adds nothing. The mapping, stream and Write behind it must still work.
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    program = builder.program
+    rows = sizes.rows
+    slots = sizes.ovn_slots_half
+    w_layout = km.Layout("W", 1, 4, 2, 2)
+    i_layout = km.Layout("I", 1, 4, 2, 2)
+    o_layout = km.Layout("O", 0, 4, slots // 4, 1)
+    program.desc(layout_word(w_layout), layout_word(i_layout), layout_word(o_layout, 0),
+                 layout_word(km.Layout("O", 0, 4, 2, 2), 1))
+
+    # Every bank holds data, so nothing can read as zero by chance
+    for bank in (0, 1):
+        weights, inputs = builder.tensors(w_layout, i_layout)
+        program.load_image(0xFF, km.TARGET_STAT, bank, builder.w_image(w_layout, weights))
+        program.load_tiles(km.TARGET_STREAM, bank, [builder.i_image(i_layout, inputs[tile])
+                                                    for tile in range(km.TILES)])
+
+    program.raw(km.config_packet([km.stream(1, 0, 1, 1, rows, 0, 0)]))
+    program.raw(km.config_packet([km.mapping(2, 2, 0, 0, 1, 1, 1, 0),
+                                  km.stream(1, 0, 1, 4, rows, 0, 0),
+                                  layout_word(i_layout), layout_word(i_layout),
+                                  km.write(0, 0, slots)]))
+
+    # The first beat waits for an idle cluster with every ingress credit back
+    return program.beats(), 0, [("idle_before", 0)]
+
+
+def case_clear_write(sizes, seed):
+    # Nonzero sums in every output VN of half 1, then, once the cluster is
+    # idle, one packet with an output layout of that half and a Write of all
+    # of it. The layout clears the half, so every sum must read 0.
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    program = builder.program
+    rows = sizes.rows
+    slots = sizes.ovn_slots_half
+    bank_vns = min(km.BUF_DEPTH, sizes.vn_slots)
+    w_layout = km.Layout("W", 0, 4, bank_vns // 4 // 2, 2)
+    i_layout = km.Layout("I", 1, 4, bank_vns // 4 // 2, 2)
+    o_layout = km.Layout("O", 0, 4, slots // 4, 1)
+    builder.layer(1, w_layout, i_layout, o_layout, 1,
+                  [(theta(2, 1, 0, 0, 1, 0), [(0, 2, ceil_div(slots, 2))])], packet_words=256)
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    beats = program.beats()
+
+    # 128 output VNs where the half holds them, else the whole half
+    if slots >= 128:
+        clear = km.Layout("O", 0, 4, 8, 4)
+    else:
+        clear = km.Layout("O", 0, 4, slots // (4 * rows), rows)
+    hold = len(beats)
+    beats += km.config_packet([layout_word(clear, 1), km.write(1, 0, clear.count)])
+
+    # Every output VN must hold a sum that the clear has to hide
+    cluster = Cluster(rows)
+    cluster.run(beats[:hold])
+    for tile in cluster.tiles:
+        for index in range(clear.count):
+            base = km.OB_HALF_SUMS + (index // 4) * rows
+            if not any(tile.sums[index % 4][base:base + rows]):
+                raise ValueError(f"clear_write: output VN {index} holds only zeros before the clear")
+    return beats, 0, [("idle_before", hold)]
+
+
+def case_cut_header(sizes, seed):
+    # A load header that carries in_last is a length error, and the load
+    # still writes its 32 words as zeros. The stream before it reads the
+    # preloaded rows and the stream after it reads the zeros.
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    program = builder.program
+    rows = sizes.rows
+    w_layout = km.Layout("W", 1, 4, 2, 4)
+    i_layout = km.Layout("I", 1, 4, 6, 4)
+    o_layout = km.Layout("O", 0, 4, 6, 2)
+    steps = i_layout.f0 * i_layout.f1
+    layer = builder.layer(1, w_layout, i_layout, o_layout, 0, [(theta(1, 1, 0, 0, 1, 0), [(0, 1, steps)])])
+    bank = layer["stream_bank"]
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    program.desc(km.write(0, 0, o_layout.count))
+    program.desc(layout_word(o_layout, 0))
+    program.raw([(True, km.load_header(0xFF, km.TARGET_STREAM, bank, 0, 32))])
+    program.desc(km.stream(1, 0, 1, steps, rows, bank, 0))
+    program.desc(layout_word(i_layout), layout_word(i_layout))
+    program.desc(km.write(0, 0, o_layout.count))
+    beats = program.beats()
+
+    # The zero words must change the second result
+    if km.Cluster(rows).run(beats) == Cluster(rows).run(beats):
+        raise ValueError("cut_header: the result does not show the zero words")
+    return beats, 0
+
+
+def case_scan_shift(sizes, seed):
+    # The testbench plays the program, and then restarts it once for each
+    # scan shift window, which opens a number of cycles after the last
+    # ingress beat while the streams run. A functional reset ends each
+    # window, and the program runs once more in whole.
+    rng = random.Random(seed)
+    builder = Builder(sizes, rng)
+    w_layout = km.Layout("W", 1, 4, 2, 2)
+    i_layout = km.Layout("I", 1, 4, 8, 2)
+    o_layout = km.Layout("O", 0, 4, 8, 2)
+    streams = [(0, 1, 16), (1, 1, 15), (0, 2, 8)]
+    builder.layer(1, w_layout, i_layout, o_layout, 0,
+                  [(theta(2, 2, 0, 0, 1, 1), streams), (theta(1, 4, 0, 2, 1, 1), streams)])
+    builder.write_later(0, 0, o_layout.count)
+    windows = sorted((rng.randint(SCAN_OFFSET_LEAST, SCAN_OFFSET_MOST),
+                      rng.randint(SCAN_SHIFT_LEAST, SCAN_SHIFT_MOST)) for _ in range(SCAN_WINDOWS))
+    keys = []
+    for offset, shift in windows:
+        keys += [("scan_shift", shift), ("scan_offset", offset)]
+    return builder.finish(i_layout).beats(), 0, keys
+
+
 def heavy_stream(rng, sizes, w_layout, i_layout, o_layout, df):
     # A mapping and stream whose steps need multi-row reads and bank
     # collision holds in the same steps
@@ -670,6 +820,10 @@ CASES = {
     "random_2": (case_random, 102),
     "sp2_credits": (case_sp2_credits, 61),
     "s5_overlap": (case_s5_overlap, 65),
+    "power_stream": (case_power_stream, 71),
+    "clear_write": (case_clear_write, 72),
+    "cut_header": (case_cut_header, 73),
+    "scan_shift": (case_scan_shift, 74),
 }
 
 
@@ -678,20 +832,20 @@ CASES = {
 # ----------------------------------------------------------------------------
 
 def write_case(folder, rows, beats, macs, extra):
-    cluster = km.Cluster(rows)
+    cluster = Cluster(rows)
     egress = cluster.run(beats)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "ingress.hex").write_text(HEADER + "\n" + "".join(km.format_beat(*b) + "\n" for b in beats))
     (folder / "egress.hex").write_text(HEADER + "\n" + "".join(km.format_beat(*b) + "\n" for b in egress))
     expect = [("beats_in", len(beats)), ("beats_out", len(egress)), ("status_error", cluster.status_error),
-              ("status_code", cluster.status_code), ("macs", macs), ("rows", rows)] + list(extra.items())
+              ("status_code", cluster.status_code), ("macs", macs), ("rows", rows)] + list(extra)
     (folder / "expect.txt").write_text(HEADER + "\n" + "".join(f"{key} {value}\n" for key, value in expect))
     return len(beats), len(egress), cluster.status_code
 
 
 def check_case(folder, rows):
     # Replay the written ingress through a fresh model and compare
-    cluster = km.Cluster(rows)
+    cluster = Cluster(rows)
     egress = cluster.run(km.parse_hex(folder / "ingress.hex"))
     expected = km.parse_hex(folder / "egress.hex")
     values = {}
@@ -719,7 +873,8 @@ def main():
     for name in names:
         builder, seed = CASES[name]
         beats, macs, *extra = builder(sizes, seed)
-        keys = extra[0] if extra else {}
+        keys = extra[0] if extra else []
+        keys = keys.items() if isinstance(keys, dict) else keys
         folder = args.out / name
         if folder.exists():
             shutil.rmtree(folder)
