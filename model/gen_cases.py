@@ -657,16 +657,21 @@ def case_cut_header(sizes, seed):
     program.desc(layout_word(i_layout), layout_word(i_layout))
     program.desc(km.write(0, 0, o_layout.count))
     program.desc(layout_word(o_layout, 0))
-    program.raw([(True, km.load_header(0xFF, km.TARGET_STREAM, bank, 0, 32))])
+    beats = program.beats()
+
+    # The bank that the first stream read is loaded once the cluster is idle
+    hold = len(beats)
+    beats.append((True, km.load_header(0xFF, km.TARGET_STREAM, bank, 0, 32)))
+    program = km.Program(sizes)
     program.desc(km.stream(1, 0, 1, steps, rows, bank, 0))
     program.desc(layout_word(i_layout), layout_word(i_layout))
     program.desc(km.write(0, 0, o_layout.count))
-    beats = program.beats()
+    beats += program.beats()
 
     # The zero words must change the second result
     if km.Cluster(rows).run(beats) == Cluster(rows).run(beats):
         raise ValueError("cut_header: the result does not show the zero words")
-    return beats, 0
+    return beats, 0, [("idle_before", hold)]
 
 
 def case_scan_shift(sizes, seed):
