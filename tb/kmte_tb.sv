@@ -315,7 +315,7 @@ module kmte_tb;
       end
     end
 
-    // The cluster is in reset, so held credits and the partial packet are dropped
+    // The cluster is in reset or in scan shift, so held credits and the partial packet are dropped
     if (in_ready !== 1'b1 || scan_quiet) begin
       credits = 0;
       if (next > 0) begin
@@ -427,7 +427,7 @@ module kmte_tb;
     // credit grants
     out_credit <= 1'b0;
     if (in_ready !== 1'b1 || scan_quiet) begin
-      // The cluster is in reset, so the router takes back every credit and grants anew later
+      // The cluster is in reset or in scan shift, so the router takes back every credit and grants anew later
       outstanding = 0;
       pending = 0;
       for (int i = 0; i < GRANT_SLOTS; i++) begin
