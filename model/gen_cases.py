@@ -52,29 +52,6 @@ def random_bytes(rng, count):
     return [rng.randint(-128, 127) for _ in range(count)]
 
 
-class Cluster(km.Cluster):
-    """The reference model, with a load cut at its header padded like any
-    other load cut short: every word that the header promised is written as
-    zero."""
-
-    def header(self, last, data):
-        cut = None
-        if last and (data >> 248) & 0xFF == km.PKT_LOAD:
-            mask = (data >> 240) & 0xFF
-            target = (data >> 239) & 1
-            bank = (data >> 238) & 1
-            start = (data >> 224) & 0xFF
-            count = (data >> 208) & 0x1FF
-            if mask and 0 < count and start + count <= km.BUF_DEPTH and not self.load_refused(target, bank):
-                cut = (mask, target, bank, start, count)
-        super().header(last, data)
-        if cut:
-            mask, target, bank, start, count = cut
-            for tile in range(km.TILES):
-                if mask >> tile & 1:
-                    self.tiles[tile].load(target, bank, start, [0] * count)
-
-
 # ----------------------------------------------------------------------------
 # Layer builder
 # ----------------------------------------------------------------------------
@@ -630,7 +607,7 @@ def case_clear_write(sizes, seed):
     beats += km.config_packet([layout_word(clear, 1), km.write(1, 0, clear.count)])
 
     # Every output VN must hold a sum that the clear has to hide
-    cluster = Cluster(rows)
+    cluster = km.Cluster(rows)
     cluster.run(beats[:hold])
     for tile in cluster.tiles:
         for index in range(clear.count):
@@ -669,7 +646,7 @@ def case_cut_header(sizes, seed):
     beats += program.beats()
 
     # The zero words must change the second result
-    if km.Cluster(rows).run(beats) == Cluster(rows).run(beats):
+    if km.Cluster(rows).run(beats[:hold] + beats[hold + 1:]) == km.Cluster(rows).run(beats):
         raise ValueError("cut_header: the result does not show the zero words")
     return beats, 0, [("idle_before", hold)]
 
@@ -837,7 +814,7 @@ CASES = {
 # ----------------------------------------------------------------------------
 
 def write_case(folder, rows, beats, macs, extra):
-    cluster = Cluster(rows)
+    cluster = km.Cluster(rows)
     egress = cluster.run(beats)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "ingress.hex").write_text(HEADER + "\n" + "".join(km.format_beat(*b) + "\n" for b in beats))
@@ -850,7 +827,7 @@ def write_case(folder, rows, beats, macs, extra):
 
 def check_case(folder, rows):
     # Replay the written ingress through a fresh model and compare
-    cluster = Cluster(rows)
+    cluster = km.Cluster(rows)
     egress = cluster.run(km.parse_hex(folder / "ingress.hex"))
     expected = km.parse_hex(folder / "egress.hex")
     values = {}

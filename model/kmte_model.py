@@ -645,6 +645,8 @@ class Cluster:
         packet["length"] = length
         if last:
             self.error(ERR_LENGTH, "packet length")
+            if packet["kind"] == "load":
+                self.load_words(packet, 0, [0] * packet["count"])
             self.packet = None
             return
         self.packet = packet
