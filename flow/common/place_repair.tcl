@@ -22,10 +22,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       [$bterm getName] in $clock_ports} {
     continue
   }
-  set buffered 0
+  # An output counts as buffered when a buffer drives it, an input when only
+  # buffers load it. A scan chain can end on a flop whose QN also feeds an
+  # inverter of the logic, and that inverter is no port buffer.
+  set buffered 1
   foreach iterm [$net getITerms] {
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+    set is_buffer [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$iterm isOutputSignal] && !$is_buffer} {
+        set buffered 0
+      }
+    } elseif {[$iterm isInputSignal] && !$is_buffer} {
+      set buffered 0
     }
   }
   if {!$buffered} {

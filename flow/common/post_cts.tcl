@@ -98,6 +98,17 @@ if {[info exists ::env(SCAN_EN_TCL)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan mode
+# ----------------------------------------------------------------------------
+# Both modes hold scan_mode by case analysis, so no repair saw the slew of
+# its net, which sign-off checks. At the top it runs from one port buffer to
+# the reset synchronizer and eight tile pins. It is freed for the rest of the
+# flow so that repair sizes that net, and its paths, which are static in both
+# modes, are left out.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
 # Memories onto the register tree
 # ----------------------------------------------------------------------------
 # Each memory gets a copy of its nearest free leaf driver, fed from the same
