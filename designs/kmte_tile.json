@@ -62,7 +62,7 @@
       "+test=r3_swap",
       "+test=edges +cases=r6_collision:r7_multirow:edges:sparse_fill:s5_overlap",
       "+test=r8_two_layer",
-      "+test=illegal",
+      "+test=illegal +ahead=power_stream:clear_write:cut_header:scan_shift +verilator+rand+reset+2",
       "+test=reset",
       "+test=backpressure +cases=random_1:sp2_credits",
       "+test=random_2",

@@ -18,9 +18,9 @@ M9 supply mesh.
 
 The geometry in these notes is that of flow/common/geometry.mk and the two
 level configurations (flow/kmte_tile/config.mk, flow/kmte_cluster/config.mk).
-The measured figures come from the routed runs of the release 1.1 build,
-tile run 33 and cluster run F14, timed flat by the release run's own check
-(runs/runs.rst, runs/flat_timing.rst, runs/release.rst).
+The measured figures come from the routed runs of the delivered build, tile
+run 35 and cluster run C5, timed flat by that build's own check (runs/runs.rst,
+runs/rtl_repair.rst).
 Figures that rest on the memories' abstract, typical-only views are
 estimates (section 10).
 
@@ -133,13 +133,13 @@ each side of it and 3.0 um at each corner. The other groups follow each other
 from west to east in the order of the table below, each bus least significant
 bit first. Each group gets a stretch of the edge in proportion to its pin
 count (flow/kmte_tile/pins.tcl), and the pin placer puts its pins on M5 tracks
-inside it. In tile run 33 the pins of each group were packed at the 0.096 um
+inside it. In tile run 35 the pins of each group were packed at the 0.096 um
 track pitch, and the last column gives the centres of the first and last pin
 of each group. The positions can change from run to run, so they are read from
 the tile LEF.
 
 ==========  =====================================  =====  ==================  ==================
-Group       Pins, west to east                     Count  Stretch (um)        Run 33 (um)
+Group       Pins, west to east                     Count  Stretch (um)        Run 35 (um)
 ==========  =====================================  =====  ==================  ==================
 Reset       rst_n                                  1        3.000 to   3.436    3.372
 Descriptor  desc_valid, desc_data, desc_ready      68       3.436 to  33.066   26.604 to  33.036
@@ -147,7 +147,7 @@ Load        ld_valid, ld_first, ld_data, ld_ready  67      33.066 to  62.260   5
 Clock       clk                                    1       64.260              64.284
 Drain       dr_valid, dr_last, dr_data, dr_ready   67      66.260 to 119.199   66.348 to  72.684
 Status      sts_idle, sts_error                    2      119.199 to 120.779  119.244 to 119.340
-Scan        scan_en, scan_mode, scan_in, scan_out  6      120.779 to 125.520  122.508 to 122.988
+Scan        scan_en, scan_mode, scan_in, scan_out  6      120.779 to 125.520  121.644 to 122.124
 ==========  =====================================  =====  ==================  ==================
 
 In the cluster, the pins of the south row stand at y = 128.52 um and those of
@@ -170,21 +170,21 @@ reaches each tile pin that much earlier than the spine's registers.
 
 The latest clock arrival at the flop and memory clock pins, counted from the
 cluster ``clk`` pin, is given in the table below for the slow corner (flat
-timing of the release 1.2 layout, cluster run C3 with tile run 33 in all eight
-instances, runs/release_1_2.rst).
+timing of cluster run C5 with tile run 35 in all eight instances,
+runs/rtl_repair.rst).
 
 ==========  ======  ==============  ============
 Sinks       Count   Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ============
-Top flops    8,878  418.1           455.4
-Tile flops  67,720  413.9           458.2
-Memories        96  412.8           464.7
+Top flops    8,878  413.9           446.5
+Tile flops  67,720  423.8           456.7
+Memories        96  422.6           460.2
 ==========  ======  ==============  ============
 
-The latest arrival is 464.7 ps at SS and 313.3 ps at FF, against the limit of
-595 ps. The spread of the latest arrivals is 51.9 ps at SS and 41.7 ps at FF,
+The latest arrival is 460.2 ps at SS and 316.3 ps at FF, against the limit of
+595 ps. The spread of the latest arrivals is 46.4 ps at SS and 42.7 ps at FF,
 against 100 ps. For the chip's clock tree the cluster ``clk`` pin is one sink,
-with 412.8 ps to 464.7 ps of latency behind it at SS.
+with 413.9 ps to 460.2 ps of latency behind it at SS.
 
 4.2 Tile insertion delay
 ------------------------
@@ -192,15 +192,15 @@ with 412.8 ps to 464.7 ps of latency behind it at SS.
 The tile views give the insertion delay from the tile's ``clk`` pin to its
 registers and memories as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The rising-edge values at a clock transition of 20 ps at the pin are given in
-the table below, from the views of tile run 33 (``make tile-abstract``). From
+the table below, from the views of tile run 35 (``make tile-abstract``). From
 0 ps to 40 ps of transition they grow by about 7 ps at SS.
 
 =========  ==================  ==========  =========
 Corner     Conditions          Early (ps)  Late (ps)
 =========  ==================  ==========  =========
-slow       SS, 0.63 V, 100 C   150.5       187.7
-fast       FF, 0.77 V, 0 C      93.3       122.2
-typical    TT, 0.70 V, 25 C    113.6       145.0
+slow       SS, 0.63 V, 100 C   142.3       176.8
+fast       FF, 0.77 V, 0 C      89.0       116.5
+typical    TT, 0.70 V, 25 C    108.2       137.4
 =========  ==================  ==========  =========
 
 The tile tree is built with a skew bound of 40 ps, which leaves 60 ps of the
@@ -403,9 +403,8 @@ ends at the pin edge (flow/common/scan_stitch.tcl). The order follows
 placement and changes from run to run, so it is read from the hand-off
 netlists. No scan DEF is written.
 
-The chains are given in the table below (``make scan-shift`` on tile run 33
-and cluster run F14 in the release 1.1 build, runs/scan_shift.rst and
-runs/release_1_1.rst). All ten chains flushed with their traced length and
+The chains are given in the table below (``make scan-shift`` on tile run 35
+and cluster run C5, runs/scan_shift.rst and runs/rtl_repair.rst). All ten chains flushed with their traced length and
 polarity.
 
 =========  ==========  ===========  ==========  =========
@@ -441,7 +440,7 @@ Parent straps              M7, vertical, 0.544 um wide
 Strap pitch                10.667 um, one VSS and one VDD strap in each
 First VSS strap            centre 5.0 um east of the tile's west edge
 VDD strap                  centre 1.024 um east of each VSS strap
-Pin shapes                 one per crossing, 276 per net in tile run 33
+Pin shapes                 one per crossing, 276 per net in tile run 35
 Vias M6 to M7              arrays with a 78 nm cut pitch
 =========================  ========================================================
 
@@ -490,7 +489,7 @@ grid and the core's west edge have not moved since, so the M9 straps stand at
 the same places on the current die (the first VDD strap at x = 9.28 um), and
 the array places the same 66 VDD and 55 VSS pads on 555.984 um by 297.0 um.
 
-The drops measured by the sign-off command in the release run, on the
+The drops measured by the sign-off command in the delivered build, on the
 sustained workload's activity at the typical corner, are given in the table
 below. The cluster's analysis counts each tile at the power of the tile's
 sign-off run, fed at its pin shapes.
@@ -498,13 +497,13 @@ sign-off run, fed at its pin shapes.
 =========  ======  =========  =========  =========================================
 Level      Share   VDD        VSS        Run
 =========  ======  =========  =========  =========================================
-Tile       0.5%    0.39%      0.39%      tile run 33, runs/release_1_1.rst
-Top        2.5%    1.01%      1.18%      cluster run F14, runs/release_1_1.rst
-Sum        3%      1.40%      1.57%
+Tile       0.5%    0.39%      0.39%      tile run 35, runs/rtl_repair.rst
+Top        2.5%    1.61%      1.27%      cluster run C5, runs/rtl_repair.rst
+Sum        3%      2.00%      1.66%
 =========  ======  =========  =========  =========================================
 
-The power behind them is 79.0 mW a tile, of which 63.4 mW are memories, and
-638.5 mW for the cluster, 6.4 mW of it in the top (same runs).
+The power behind them is 78.9 mW a tile, of which 63.4 mW are memories, and
+637.3 mW for the cluster, 6.2 mW of it in the top (same runs).
 
 9 Routing layers
 ================

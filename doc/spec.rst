@@ -567,16 +567,16 @@ so about 3.3% would follow at 4 W/mm2. The static drop limit of 3% is therefore
 split as 0.5% inside the tile and 2.5% at the top. The drops of the two levels
 add.
 
-The power run of the sustained workload gives 79.0 mW a tile (tile run 33 of
-the release run, runs/release.rst). The logic takes 15.6 mW, as estimated.
+The power run of the sustained workload gives 78.9 mW a tile (tile run 35,
+runs/rtl_repair.rst). The logic takes 15.5 mW, as estimated.
 The memories take 63.4 mW, because the sign-off power adds the 3 and 4 mW of
 each memory to the access power of its Liberty view, so the power and drop
 figures err on the high side. Over the 128.52 um outline that is 4.8 W/mm2.
 The M8 and M9 pitch of 12.5 um was chosen for this power, where a resistance
 model of one bump's cell gave 1.5% of drop in the mesh against 3.6% at 25 um
-(runs/cluster_signoff.rst). In the release 1.1 run the sign-off drop is 0.39%
-in the tile on both rails (tile run 33) and 1.18% at the top on VSS, against
-1.01% on VDD (cluster run F14), so the two levels together drop 1.57% at most.
+(runs/cluster_signoff.rst). In the delivered build the sign-off drop is 0.39%
+in the tile on both rails (tile run 35) and 1.61% at the top on VDD, against
+1.27% on VSS (cluster run C5), so the two levels together drop 2.00% at most.
 Figures that rest on the abstract SRAM views are estimates.
 
 8 Sustained throughput
@@ -620,7 +620,7 @@ ROWS   Rows per chunk  Predicted  Measured on RTL  Tile cells
 Only ``ROWS`` = 4 reaches the 88 MACs per cycle of the specification with
 margin, so it is the size chosen, although ``ROWS`` = 3 lies nearer the
 25,000-cell estimate. The testbench prints the measured rate as
-``FIGURE macs_per_cycle``. In the release run the workload took 17,869 cycles
-at 97.48 MACs per cycle in the sign-off runs of both levels, and the tile
-synthesized to 31,374 cells (tile run 33 and cluster run F14,
-runs/release_1_1.rst, runs/signoff.csv).
+``FIGURE macs_per_cycle``. In the delivered build the workload took 17,869
+cycles at 97.48 MACs per cycle in the sign-off runs of both levels, and the
+tile synthesized to 31,280 cells (tile run 35 and cluster run C5,
+runs/rtl_repair.rst, runs/signoff.csv).
