@@ -177,3 +177,25 @@ prove it and the target failed::
 The checker found no difference for it within 180 s either, so this shows
 that the target does not pass a wrong change, not that it finds one.
 
+
+6 Run 3: the mended RTL
+=======================
+
+The RTL repairs of runs/rtl_repair.rst moved the lines of every patch, so each
+was written again at the new line numbers with the same change (commit
+614ff6c), and ``make mutant-proofs MUTANT_THREADS=4`` ran again on the
+mended RTL as run ``mutant_proofs 3``. Its lines were these::
+
+    cluster_1: proved equal (exit 0, 14 s)
+    cluster_104: differs (exit 1, 50 s)
+    cluster_29: differs (exit 1, 43 s)
+    tile_109: differs (exit 1, 43 s)
+    tile_2: differs (exit 1, 49 s)
+    tile_20: no answer (exit 2, 175 s)
+    tile_91: differs (exit 1, 37 s)
+    tile_95: no answer (exit 2, 177 s)
+
+The verdicts are those of run 2, and the target failed as it must while any
+survivor is not proved. Where each difference lies was not read again. Tile
+mutant 2 is no longer drawn as a survivor (runs/tile_mutants.rst, section 5),
+and its patch was kept and run as before.

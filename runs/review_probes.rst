@@ -36,7 +36,10 @@ commit d038fc5 of the release run of 1.3, beside that run, in 17 min 15 s at
 4 threads. It ended with the line ``review_probes: every probe run fails
 without its fix and passes on the design`` and status 0. The same script on
 the tree of commit bff3893, with the same probes, cases and testbench, gave
-the same line for every probe.
+the same line for every probe. On the mended RTL of runs/rtl_repair.rst, with
+each patch written again at the new line numbers (tree of commit 614ff6c),
+``make review-probes`` gave that line again, with status 0, in 9 min 21 s at
+4 threads, and each probe run failed with the message given below.
 
 2 Results
 =========

@@ -1016,6 +1016,46 @@ were made on the committed RTL.
      - 0 (sign-off routing)
      - 5,005
      - 29,332
+   * - 34
+     - tile
+     - the mended RTL of runs/rtl_repair.rst, flow as released; scan_out[1] without a port buffer at sign-off
+     - +26.3 at sign-off
+     - 
+     - +14.8 at sign-off (FF)
+     - 
+     - 0 (sign-off routing)
+     - 5,818
+     - not kept
+   * - C4
+     - cluster
+     - the mended RTL on run 34's views; the scan_mode net over the slew limit at sign-off, which was stopped before drc
+     - 0 (latch) at sign-off
+     - 
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - 35
+     - tile
+     - 34 with port buffers judged by driver or loads; the state of the delivered build
+     - +12.6 at sign-off
+     - 
+     - +41.3 / +17.1 at sign-off
+     - 
+     - 0 (sign-off routing)
+     - 5,826
+     - 37,171
+   * - C5
+     - cluster
+     - C4 on run 35's views, scan_mode freed for repair after the tree; the state of the delivered build
+     - -0.0 (latch), 0 at sign-off
+     - 
+     - +7.9 before the ECO round, +9.2 at sign-off
+     - 23
+     - 0 (sign-off routing)
+     - 4,994
+     - 29,432
 
 3 Records
 =========
@@ -1045,6 +1085,7 @@ Record                         Runs
 ``release_1_1.rst``            release 1.1, make signoff --release from a clean checkout of 7809a26 (runs 33, F14)
 ``release_1_2.rst``            release 1.2, make signoff --release from a clean checkout of 49588ff (runs 33, C3)
 ``release_1_3.rst``            release 1.3, make signoff --release from a clean checkout of d038fc5 (runs 33, C3)
+``rtl_repair.rst``             34, 35, C4 and C5, four RTL repairs laid out, make signoff from a clean checkout of b3716b5
 ``worst_paths.rst``            the worst paths of runs 33 and X
 ``ci_time.rst``                time of make test before and after parallel jobs
 ``tile_mutants.rst``           the tile's mutants against the cluster testbench

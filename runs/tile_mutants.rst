@@ -317,3 +317,52 @@ cluster testbench, exactly the release bar. The reasons for tile mutants 2,
 20, 91, 95 and 109 and cluster mutants 29 and 104 rest on reading the RTL.
 Neither testbench was run at gate level for this
 record, and mutant 20 was not tried at ``ROWS`` = 5.
+
+5 Draws of the mended RTL
+=========================
+
+The RTL repairs of runs/rtl_repair.rst changed the netlists, so the sign-off
+command drew again. Sign-off runs of tile run 35 and cluster run C5 (with
+the four new cases in the illegal run) gave the lines below::
+
+    kmte_tile    all      96.667 % (at least 85), 29 of 30; 90.0 % by the cluster testbench alone
+    kmte_tile    control  85 % (at least 70), 17 of 20 by the cluster testbench alone
+    kmte_cluster all      93.333 % (at least 85), 28 of 30
+    kmte_cluster control  95 % (at least 70), 19 of 20
+
+The verdicts other than caught are given in the table below. Tile mutants 20,
+91, 95 and 109 and cluster mutants 1, 29 and 104 change the same RTL as
+before, and their reasons in section 4 stand. Tile mutant 2 is now set aside
+by the sign-off command's rule, without proof, as a change of a memory's
+idle pins.
+
+=========== ============================================= ====================================================================
+Mutant      Change                                        Verdict
+=========== ============================================= ====================================================================
+Tile 2      ``srd_en`` keeps no reset                     Set aside by rule and redrawn
+Tile 3      Bit 7 of ``vn_left`` taken as 0               Caught by the tile testbench (``edges``) only
+Tile 18     A bit of a lane select in the event stage     Proved equivalent by the sign-off command
+Tile 20     Bit 2 of a row remainder taken as 0           Survived both testbenches
+Tile 23     ``fill_lane[3]`` stuck at 1                    Set aside by rule and redrawn
+Tile 32     Reset of ``lane_valid_q`` inverted            Caught by the tile testbench (``reset``) only; why the cluster
+                                                          testbench misses it was not worked out
+Tile 91     ``pe_ok[2]`` stuck at 1 in a fill pass        Survived
+Tile 92     ``!hold`` stuck at 1 in a head clock gate     Proved equivalent by the sign-off command
+Tile 95     ``event_c_valid`` stuck at 1 in the queue     Survived
+Tile 103    ``read_here`` stuck at 1 at a memory enable   Set aside by rule and redrawn
+Tile 109    ``map_res_valid`` stuck at 1                  Survived
+Cluster 1   Inverted pair test, tile 5                    Survived; proved equal in run ``mutant_proofs 3``
+Cluster 3   ``element_position`` reset stuck at 0         Set aside by rule and redrawn
+Cluster 29  ``select_read`` stuck at 1, tile 5            Survived
+Cluster 30  A lane bit in the event stage, tile 0         Proved equivalent by the sign-off command
+Cluster 102 ``reset_tile[0]`` stuck at 0, tile 7          Proved equivalent by the sign-off command
+Cluster 104 ``output_idle`` terms dropped, tile 1         Survived
+Cluster 107 ``out_valid`` stuck at 1 in tile 0            Proved equivalent by the sign-off command
+=========== ============================================= ====================================================================
+
+Tile mutant 20 is named by its netlist bit, bit 10 of the row digit written
+into ``walk_row`` when a walk starts, which is bit 2 of the remainder as
+before. Tile mutant 15 of this draw is another change than that of the
+earlier draw, and the cluster testbench catches it. The survivors were given
+to the equivalence checker again in run ``mutant_proofs 3``
+(runs/mutant_proofs.rst), with the same verdicts as in run 2.
