@@ -195,3 +195,8 @@ of runs/mutant_proofs.rst (section 5) beside it. Commit e284073, which adds
 that enumeration and the exact patch of cluster mutant 1 and leaves every
 checked input of ``make test`` as it was, passed in 10 min 0.6 s the same
 way on an otherwise idle machine (load average 2.68 at the end).
+
+Commit 84d5dc1, with the RTL repairs and the four new cases of
+runs/rtl_repair.rst, passed in 10 min 34.1 s in a fresh clone with HOME
+unset (``env -i PATH=... bash .ci/run``) on an otherwise idle machine (load
+average 0.74 at the start and 3.11 at the end).

@@ -138,7 +138,7 @@ lock,design,bench,coverage,mutants` at both levels, `make ci-flow` and `make
 early`, as two parallel jobs of seven threads (`TEST_JOBS`, `TEST_THREADS`). It
 stops at placement, so the cluster is placed there against the placed tile's
 views, where every other target uses the routed tile's. From a clean checkout
-it took 17 min 46 s on this 15-core machine alone on the code of release 1.3
+it took 10 min 34 s on this 15-core machine alone on commit 84d5dc1
 (runs/ci_time.rst).
 build/ holds every output and can be a link to a larger disk.
 
